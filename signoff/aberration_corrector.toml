@@ -1,0 +1,44 @@
+# ============================================================================
+# aberration_corrector.toml : sign-off configuration of the block
+# ============================================================================
+
+include = "signoff/aberration_corrector.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/aberration_corrector/base/1_synth.v"
+odb   = "build/flow/results/ihp-sg13g2/aberration_corrector/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/aberration_corrector/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained during implementation; scan_in and scan_out are tied off in the RTL"
