@@ -140,8 +140,8 @@ and ITER_LIMIT stores ``min(pwdata[2:0], 4)``. THRESHOLD stores
 ``pwdata[15:0]``. Reads return the stored value.
 
 ITERATIONS is the number of iterations run on the last processed segment
-(0 to 4), and CONVERGED is set when that segment stopped because the
-threshold test passed. SEGMENTS counts processed segments modulo 256. A
+(0 to 4), and CONVERGED is set when the update of the last iteration run
+passed the threshold test, also where that iteration reached the limit. SEGMENTS counts processed segments modulo 256. A
 segment counts as processed when its final reform has finished, which is
 before its result packet starts. FRAME_ERRORS counts framing errors modulo
 256. CYCLES is the longest iteration of the last processed segment, from the
@@ -247,9 +247,12 @@ of 1/256 sample is
 
 .. math:: \delta = \operatorname{trunc}(128 N / D)
 
-rounded toward zero, which lies within -128 to 128. The offset is zero when
-:math:`L_p` is -16 or 16 (no neighbour on one side) and when D = 0 (a flat
-peak). The refined peak is :math:`e_c = 256 L_p + \delta`.
+rounded toward zero. The offset is zero when :math:`L_p` is -16 or 16 (no
+neighbour on one side). Because of the tie rule :math:`C(L_p - 1) < C(L_p)`
+and :math:`C(L_p + 1) \le C(L_p)`, so D is always positive for an inner peak
+and the offset lies within -127 to 128. A flat top (two equal largest values)
+gives an offset of 128, half a sample toward the higher lag. The refined peak
+is :math:`e_c = 256 L_p + \delta`.
 
 5.6 Update
 ----------
@@ -265,9 +268,11 @@ and every entry becomes
 
 .. math:: p_c \leftarrow \min(4096, \max(-4096, p_c + u_c - m))
 
-The largest update is :math:`U = \max_c |u_c - m|`. The update passes the
-threshold test when U < T, so a threshold of zero never passes and
-iterations run to the limit.
+The largest update is :math:`U = \max_c |u_c - m|`, taken over all 64
+channels (a channel without a valid peak counts with :math:`u_c = 0`) and
+before the clamp. The update passes the threshold test when U < T, so a
+threshold of zero never passes and iterations run to the limit. A channel held
+at the clamp can therefore keep a segment from converging.
 
 6 Timing of operation
 =====================
