@@ -325,9 +325,13 @@ the release and are used by the next segment whose first reform starts after
 that. A segment already in processing completes with the configuration that
 it captured. After the release the core sends its status again, so STATUS and
 CYCLES show the core's values within 20 ``pclk`` cycles. An APB transfer in
-progress when the reset is asserted is abandoned: ``pready`` is low during the
-reset, and a transfer whose access phase starts after the release completes
-with at most one wait state (section 4.2).
+progress when the reset is asserted is abandoned and ``pready`` is low during
+the reset. The APB logic leaves reset at the second ``pclk`` edge after
+``presetn`` rises. A transfer is never lost or hung across the release: one
+whose setup phase is sampled after the internal release has no wait state, one
+whose access phase is first seen after it has one (section 4.2), and one whose
+setup phase falls in the first ``pclk`` cycle after ``presetn`` rises has
+two.
 
 7.3 Both resets
 ---------------
