@@ -33,7 +33,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both +seed=1",
+      "+test=framing",
+      "+test=fractional",
+      "+test=edges",
+      "+test=signs",
+      "+test=extremes",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/aberration_corrector_model.py",

@@ -327,11 +327,11 @@ it captured. After the release the core sends its status again, so STATUS and
 CYCLES show the core's values within 20 ``pclk`` cycles. An APB transfer in
 progress when the reset is asserted is abandoned and ``pready`` is low during
 the reset. The APB logic leaves reset at the second ``pclk`` edge after
-``presetn`` rises. A transfer is never lost or hung across the release: one
-whose setup phase is sampled after the internal release has no wait state, one
-whose access phase is first seen after it has one (section 4.2), and one whose
-setup phase falls in the first ``pclk`` cycle after ``presetn`` rises has
-two.
+``presetn`` rises. A transfer is never lost or hung across the release. One whose setup phase is
+sampled after the internal release has no wait state. One that is already in
+progress at the release completes with at most three wait states, because the
+slave answers the first access phase that it sees with no response loaded
+(section 4.2).
 
 7.3 Both resets
 ---------------
