@@ -12,55 +12,77 @@ Aberration corrector: design review
 The plan was reviewed against the requirements before design work. Each
 finding below was shown with a failing case. The table gives the case, its
 severity, the fix now in the design, and the test or run that covers it. The
-bench runs are named by their plusargs (``test=NAME``).
+bench runs are named by their plusargs (``test=NAME``). The status is passed
+(RTL bench) where the covering run passed on the RTL, and open where the
+covering check is a later run on the netlist or the layout.
 
-==== ============================================ ======== ============================================ =========================================== ==========
-No.  Failing case                                 Severity Fix                                          Covered by                                  Status
-==== ============================================ ======== ============================================ =========================================== ==========
-1    Profile updated by gain x peak while lanes   high     Update gain x (s + e - p), with s the        ``test=fractional``: planted fractional     open
-     shift by round(p): a channel at +2.4 never            applied whole-sample shift                   delays, gain 1, convergence after the
-     converges                                                                                          second iteration
-2    Guard words never written, last pass reads   high     Every reform writes all 160 words; last      ``test=edges`` (+16, -16, +15.5 checked     open
-     past them                                             pass starts at lag 17 - M                    against the model); gate simulation from
-                                                                                                        random and all-ones memory
-3    Reset of one domain leaves the other         high     Either reset's end forces one transfer       ``test=reset_core``, ``test=reset_apb``     open
-     domain's copy stale                                   each way; in_ready waits for a fresh copy
-4    APB transfer in the first cycle after        high     Slave answers an access phase with no        ``test=reset_apb``                          open
-     presetn hangs                                         response pending, one wait state
-5    SRAM array supply not reached                high     Metal5 straps across every macro's height    CI flow to global placement (unconnected   open
-                                                                                                        supply check), layout checks
-6    Next segment's reform overwrites the packet  medium   First reform waits for the previous          ``test=backpressure``                       open
-     still draining                                        out_last                                     
-7    Reform write drain with no slack             medium   16-word holding register                     Whole-packet comparison after iterations   open
-                                                                                                        with non-zero profiles; assertion in
-                                                                                                        ``beam_reformer``
-8    Asynchronous clear of the held bus during a  medium   Held bus is its own register, cleared by     ``test=reset_apb``, ``test=reset_both``     open
-     capture                                               neither reset
-9    Scan enable never timed                      medium   In shift only scan_mode is held              Timing in shift mode                        open
-10   Clock and reset pins under the beamsum SRAM  medium   clk and rst_n east of the SRAM; no pin in   CI floorplan check                          open
-                                                           a macro's span and halo
-11   Sizing rule could choose 3 MACs              medium   Parameter chosen between 4 and 6             First synthesis count (section 12 of the    open
-                                                                                                        specification), ``FIGURE
-                                                                                                        iteration_cycles``
-12   Fallback outline takes the notch from the    high     Blockages stop at TopMetal1; L-shaped        Hand-off LEF in a test floorplan with a     open
-     chip                                                  hand-off abstract                            macro in the notch
-==== ============================================ ======== ============================================ =========================================== ==========
+==== ====================================== ======== ====================================== ================================================== ======================
+No.  Failing case                           Severity Fix                                    Covered by                                         Status
+==== ====================================== ======== ====================================== ================================================== ======================
+1    Profile updated by gain x peak while   high     Update gain x (s + e - p), with s the  ``test=fractional``: planted fractional delays at  passed (RTL bench)
+     lanes shift by round(p): a channel at           applied whole-sample shift             gain 256 converge after the second iteration
+     +2.4 never converges                                                                   (STATUS[3:0] = 1010), packets compared with the
+                                                                                            model
+2    Guard words never written, last pass   high     Every reform writes all 160 words;     ``test=edges``: channels at +16, -16 and +15.5     passed (RTL bench),
+     reads past them                                 last pass starts at lag 17 - M         samples, packets compared with the model. Gate     gate simulation open
+                                                                                            simulation from random and all-ones memory
+                                                                                            contents
+3    Reset of one domain leaves the other   high     Either reset's end forces one transfer ``test=reset_core``: rst_n at its minimum length   passed (RTL bench)
+     domain's copy stale                             each way; in_ready waits for a fresh   in load, processing and output, the next segment
+                                                     copy                                   offered from the first cycle after, the gain in
+                                                                                            use checked in its packet. ``test=reset_apb``:
+                                                                                            presetn after even and odd numbers of writes
+4    APB transfer in the first cycle after  high     Slave answers an access phase with no  ``test=reset_apb``: a write in the first pclk      passed (RTL bench)
+     presetn hangs                                   response pending, one wait state       cycle after presetn, reads and writes with presetn
+                                                                                            at four offsets around them, with a watchdog
+5    SRAM array supply not reached          high     Metal5 straps across every macro's     CI flow to global placement (unconnected supply    open
+                                                     height                                 check), layout checks
+6    Next segment's reform overwrites the   medium   First reform waits for the previous    ``test=backpressure``: out_ready low for 3,000     passed (RTL bench)
+     packet still draining                           out_last                               cycles after the first result beat, the next
+                                                                                            segment loaded and the third held off, three
+                                                                                            packets compared with the model
+7    Reform write drain with no slack       medium   16-word holding register               Whole-packet comparison after iterations with      passed (RTL bench)
+                                                                                            non-zero profiles (``test=workload``,
+                                                                                            ``test=fractional``), assertion
+                                                                                            ``reload_after_move`` in ``beam_reformer`` in
+                                                                                            every run
+8    Asynchronous clear of the held bus     medium   Held bus is its own register, cleared  ``test=reset_apb``: presetn at 12 points over      passed (RTL bench)
+     during a capture                                by neither reset                       three clk cycles after a write, the segment uses
+                                                                                            the old, the new or the default setting whole.
+                                                                                            ``test=reset_both``: rst_n over a configuration
+                                                                                            transfer, each reset over a status transfer with
+                                                                                            STATUS polled
+9    Scan enable never timed                medium   In shift only scan_mode is held        Timing in shift mode, with paths from scan_en      open
+                                                                                            reported
+10   Clock and reset pins under the beamsum medium   clk and rst_n east of the SRAM; no pin CI floorplan check                                 open
+     SRAM                                            in a macro's span and halo             (``scripts/check_floorplan.tcl``)
+11   Sizing rule could choose 3 MACs        medium   Parameter chosen between 4 and 6       Synthesis count at 4, 5 and 6 (Aberration          passed (RTL bench)
+                                                                                            corrector: design specification, section 12).
+                                                                                            ``test=workload`` prints ``FIGURE iteration_cycles
+                                                                                            10236``, within 10,500
+12   Fallback outline takes the notch from  high     Blockages stop at TopMetal1; L-shaped  Hand-off LEF in a test floorplan with a macro in   open
+     the chip                                        hand-off abstract                      the notch
+==== ====================================== ======== ====================================== ================================================== ======================
 
 2 Second review
 ===============
 
 A second reading of the plan raised the cases in the following table.
 
-==== ============================================ ======== ============================================ =========================================== ==========
-No.  Failing case                                 Severity Fix                                          Covered by                                  Status
-==== ============================================ ======== ============================================ =========================================== ==========
-R1   Reset asserted inside the setup window of    high     Internal resets assert and release           ``test=reset_apb`` and ``test=reset_both``  open
-     the held-bus load gives a mix of old and              synchronously through the reset              (reset at every clock phase around a
-     default bits                                          synchronizers                                transfer)
-R2   Profile at the start of a segment undefined; medium   Profile cleared by a core reset and before   ``test=backpressure`` (same input after a   open
-     carried-over rounding bias walks the beam             each segment's first reform                  different one gives the same packet)
-R3   ``sg13g2_mux4_1`` left approved              medium   Withdrawn in the cell list                   Cell-list check on the bad test netlist     open
-R4   Signs of profile, shift and lag undefined    high     Positive p is added delay, the shifted       ``test=signs``: a channel two samples late  open
-                                                           sample is x[d - s], lag L pairs it with      is reported as -512
-                                                           word 16 + d + L
-==== ============================================ ======== ============================================ =========================================== ==========
+==== ====================================== ======== ====================================== ================================================== ======================
+No.  Failing case                           Severity Fix                                    Covered by                                         Status
+==== ====================================== ======== ====================================== ================================================== ======================
+R1   Reset asserted inside the setup window high     Internal resets assert and release     ``test=reset_apb``: presetn swept over three clk   passed (RTL bench)
+     of the held-bus load gives a mix of             synchronously through the reset        cycles after a write. ``test=reset_both``: rst_n
+     old and default bits                            synchronizers                          over 16 cycles of a configuration transfer and 19
+                                                                                            of a status transfer, presetn over 8 cycles of
+                                                                                            each, at random pclk phases
+R2   Profile at the start of a segment      medium   Profile cleared by a core reset and    ``test=backpressure``: planted_int after late2     passed (RTL bench)
+     undefined; carried-over rounding bias           before each segment's first reform     gives the same packet as the first planted_int
+     walks the beam
+R3   ``sg13g2_mux4_1`` left approved        medium   Withdrawn in the cell list             ``scripts/test_cell_list.sh``: the netlist check   passed (script)
+                                                                                            reports ``sg13g2_mux4_1`` in the bad test netlist
+R4   Signs of profile, shift and lag        high     Positive p is added delay, the shifted ``test=signs``: a channel two samples late is      passed (RTL bench)
+     undefined                                       sample is x[d - s], lag L pairs it     reported at -512 against the mean of the others
+                                                     with word 16 + d + L
+==== ====================================== ======== ====================================== ================================================== ======================

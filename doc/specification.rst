@@ -28,9 +28,9 @@ interface document (Aberration corrector: interface). This document gives
 the organisation that implements them, the schedule, the memories, the
 floorplan and clocking, and the sizes and margins derived from them.
 
-The size parameter is ``MACS_PER_LANE``, the number of lag multiply
-accumulators in each correlator lane. It is set at the first synthesis to the
-value between 4 and 6 whose cell count comes nearest 31,000 (section 12).
+The size parameter is ``MACS_PER_LANE`` (M below), the number of lag
+multiply-accumulators in each correlator lane. The first synthesis set it to
+4 (section 12).
 
 2 Units
 =======
@@ -38,27 +38,31 @@ value between 4 and 6 whose cell count comes nearest 31,000 (section 12).
 The units are listed in the following table. Each is one module in one
 file.
 
-===================== ==========================================================================
-Unit                  Function
-===================== ==========================================================================
-``input_stage``       Skid buffer, beat and depth counters, framing check, write port to the banks
-``segment_bank`` (8)  One 512x32 macro with its access multiplexer and read capture register
-``beam_reformer``     Reform sequence, shifted addresses, two 8-input adder trees, 16 accumulators,
-                      holding register, beamsum writes
-``beamsum_store``     The 256x32 macro, its capture register and the root and leg registers of the
-                      broadcast
-``correlator_lane``   Channel addresses, lag register chain, lag MACs, result capture, peak tracker
-(8)
-``lag_mac``           8x8 signed product register and 24-bit accumulator
-``peak_interpolator`` Parabolic interpolation with a sequential divider, shared by the eight lanes
-``profile_unit``      64-entry profile, per-channel update, mean removal, clamp, convergence test
-``sequencer``         Phase control, iteration count, configuration capture, iteration timer
-``result_output``     Result packet and skid buffer
-``apb_registers``     APB3 slave and register file
-``config_crossing``   Configuration and status crossings and the status counters
-Wrappers              ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``synchronizer``,
-                      ``reset_synchronizer``
-===================== ==========================================================================
+======================= ==========================================================================
+Unit                    Function
+======================= ==========================================================================
+``input_stage``         Registered ready, beat counter, framing check, write registers to the banks
+``segment_bank`` (8)    One 512x32 macro, bank-side registers of the write and reform ports,
+                        access multiplexer, read capture register, gather register
+``beam_reformer``       Reform sequence, shifted addresses, two 8-input adder trees, accumulator
+                        ring, holding register, guard and sum writes to the beamsum SRAM
+``beamsum_store``       The 256x32 macro, its correlation address register, the capture register
+                        at its pins (root of the broadcast) and one leg register per leg
+``correlator_lane`` (8) Pass control input registers, pass counter, channel addresses, lag
+                        register chain, M lag MACs, peak tracker
+``lag_mac``             8x8 signed product register and 24-bit accumulator
+``peak_interpolator``   Leg registers, parabolic interpolation with a sequential divider, shared
+                        by the eight lanes
+``profile_unit``        64 profile entries, shift row, per-channel update, mean removal, clamp,
+                        convergence test
+``sequencer``           Segment phases, iteration count, configuration capture, pass stream,
+                        iteration timer
+``result_output``       Packet read sequence, beat assembly, output register
+``apb_registers``       APB3 slave and register file
+``config_crossing``     Configuration and status crossings and the status counters
+Wrappers                ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``synchronizer``,
+                        ``reset_synchronizer``
+======================= ==========================================================================
 
 3 Data flow
 ===========
@@ -72,71 +76,181 @@ written to all eight banks in one cycle: bank k receives channel 8g+k at word
 the bit mask. The write port is registered in ``input_stage`` and once more at
 each bank, because the banks lie up to 2 mm from the west edge.
 
+``in_ready`` is a register. It is computed one cycle ahead from the beat
+count, so it falls on the edge that accepts beat 1,023 and no beat is taken
+while the store is full. The store is full from the last beat of a segment
+until the end of that segment's final reform. The write data registers load
+whenever ``in_ready`` is high, so ``in_valid`` drives only a few flip-flops
+from its pin.
+
 3.2 Reform
 ----------
 
 The reformer forms :math:`B[d] = \sum_c x_c[d - s_c]` in eight blocks of 16
-depths. For each block and each channel slot g it reads nine consecutive
+depths. For each block k and each channel slot g it reads nine consecutive
 words from every bank, starting at word :math:`\lfloor(16k - s_c)/2\rfloor` of
 the channel. Nine words hold 18 samples, so the 16 samples of the block are
 present whatever the parity of the shift. A bank with an odd shift keeps the
-previous word, so that each cycle delivers the samples of depths 2m and 2m+1
-of the block from every bank. Two 8-input adder trees sum the two depths over
-the eight banks, and the sums are added to 2 of 16 accumulators. After the
-eight slots (72 reads) the block's 16 sums move to a holding register, so the
-accumulators can start the next block at once while the beamsum writes drain
-during the following 72 cycles. A sample index outside 0 to 127 is replaced
-by zero, and the word address is held within the channel's 64 words, so no
-access reaches another channel.
+previous word, so that each read after the first delivers depths 2m and 2m+1
+of the block from each bank. A word outside the 64 words of the channel is
+not read and enters the trees as zero, so no access reaches another channel.
+
+The read pipeline is given in the following table, in cycles after the read
+counter advances.
+
+===== ====================================================================
+Cycle Stage
+===== ====================================================================
+1, 2  Shift row of the slot selected and registered in ``profile_unit``
+3     Bank address register in ``beam_reformer``
+4     Bank-side register in ``segment_bank``
+5     Macro access
+6     Read capture register at the bank pins
+7     Gather register, zero for a word that was not read
+8     Input register of the adder trees, holding this and the previous word
+9     Two 4-input partial sums per depth
+10    8-input sums of depths 2m and 2m+1
+11    Accumulator ring
+===== ====================================================================
+
+The accumulators form a ring of nine pairs of 22-bit registers that turns
+on each cycle of a reform: eight pairs for depths 2m and 2m+1 and one bubble
+pair that takes the first read of each slot. A pair is reloaded with zero in
+slot 0 of each block. After the eighth slot the 16 finished sums move to a
+holding register, one cycle before pair 0 of the next block reloads, and
+drain to the beamsum SRAM one word a cycle. The drain has the whole next
+block of 72 reads as slack. The assertion ``reload_after_move`` checks that
+no pair reloads before its block has moved.
 
 Every reform writes all 160 beamsum words: 16 guard zeros, the 128 sums
-sign-extended from 22 to 32 bits, and 16 guard zeros. The guard words are
-written in cycles in which the beamsum SRAM is otherwise idle, because the
-SRAM powers up with arbitrary contents.
+sign-extended from 22 to 32 bits, and 16 guard zeros. The 32 guard words are
+written in the first 32 cycles of the reform, before the first block drains,
+because the SRAM powers up with arbitrary contents. A reform takes 576 read
+cycles (8 blocks of 8 slots of 9 reads) and 29 cycles of pipeline and final
+drain, 605 cycles in all.
 
 3.3 Correlation
 ---------------
 
-The eight lanes run in lockstep. Lane l takes channel 8g+l in channel slot
-g, so each lane reads only its own bank. For each channel a lane runs
-:math:`P = \lceil 33/M \rceil` passes of :math:`128 + M - 1` cycles, where M is
-``MACS_PER_LANE``. Pass j covers lags :math:`L_0` to :math:`L_0 + M - 1` with
-:math:`L_0 = \min(-16 + jM, 17 - M)`, so no pass reads outside beamsum words 0
-to 159. In a pass the beamsum words :math:`16 + L_0 + t` stream past the
-lanes and shift through a lag register chain of M stages, while the lane's
-own channel samples arrive M - 1 cycles behind, so that MAC m meets
-:math:`b[d + L_0 + m]` with :math:`a_c[d]`. Passes run back to back with no
-idle cycle.
+The eight lanes run in lockstep from one pass stream of the sequencer. Lane l
+takes channel 8g+l in channel slot g, so each lane reads only its own bank.
+For each channel a lane runs :math:`P = \lceil 33/M \rceil` passes of
+:math:`127 + M` cycles. Pass j covers lags :math:`L_0` to :math:`L_0 + M - 1`
+with :math:`L_0 = \min(-16 + jM, 17 - M)`, so no pass reads outside beamsum
+words 0 to 159. In a pass the beamsum words :math:`16 + L_0 + i` for
+i = 0 to 126 + M stream past the lanes and shift through a lag register chain
+of M stages, while the lane reads depth d = i - (M - 1) of its channel, so
+that MAC m meets :math:`b[d + L_0 + m]` with :math:`a_c[d]`. Depths below 0
+and samples outside 0 to 127 are not read and enter the MACs as zero. Passes
+run back to back with no idle cycle.
 
-The beamsum path has four register stages from the address to a lane's
-first lag register: the address register, the capture register at the SRAM
-pins, a root register near the SRAM and one leg register for each leg of the
-L. The channel address of a lane issues two cycles after the beamsum address,
-so both operands reach the MACs in the same cycle.
+The stages of the two operand paths are given in the following table, in
+cycles after the sequencer registers stream index i. The first two channel
+stages act at the start of a pass, after which the lane counter runs two
+cycles behind the stream.
 
-At the end of a pass the M accumulators move to a result register, and the
-peak tracker takes the M lags in ascending order during the next pass. The
-tracker keeps the largest value, its lag and its two neighbours. A lag that
-an earlier pass already delivered is ignored, so every lag from -16 to 16 is
-taken once.
+===== ========================================== =======================================
+Cycle Beamsum path                               Channel path
+===== ========================================== =======================================
+1     Correlation address register at the SRAM   Pass control input registers in the lane
+2     Macro access                               Lane pass counter
+3     Capture register at the SRAM pins (root)   Channel address register
+4     Leg register, one for each leg of the L    Macro access
+5     Lag register 0 in each lane                Capture register at the bank pins
+6     Lag register k at cycle 5 + k              Product register in each MAC
+7                                                Accumulator
+===== ========================================== =======================================
 
-3.4 Interpolation and update
-----------------------------
+The beamsum therefore reaches the first lag register four cycles after the
+address register at the SRAM, and the channel address issues two cycles
+after it. A pass restarts the sums at lane index M - 1. The M - 1 products
+before it are zero, so the sums keep their finished values for the M cycles
+after the pass ends, and no result register is needed.
 
-When a channel slot ends, the eight lanes hand their peaks to the shared
-interpolator, which computes :math:`\delta = \operatorname{trunc}(128N/D)` with
-a sequential divider while the lanes run the next slot. The profile unit
-applies each channel's update as its refined peak arrives and tracks the sum
-and the extremes of the updates. After the last slot it removes the mean from
-all 64 entries, clamps them, and compares the largest update with the
-threshold.
+In those M cycles the peak tracker walks the M sums in ascending lag. It
+takes a lag only when it is the next one expected, so the lags that the last
+pass of a channel repeats are ignored and every lag from -16 to 16 is taken
+once. A lag replaces the best only when strictly greater, so the lowest of
+equal lags wins. The tracker keeps the best value, its lag, the value taken
+before it and the value taken after it. At lag -16 the left neighbour is zero,
+which is never used because the offset at an edge lag is zero.
 
-3.5 Output
+3.4 Peak interpolation
+----------------------
+
+When the last walk of a channel slot ends, the lanes raise their peaks and
+the shared interpolator takes lanes 0 to 7 in turn. For each lane it spends
+13 cycles: one to select the lane through the leg register of its leg, one
+to form :math:`a = C(L_p) - C(L_p - 1)` and :math:`b = C(L_p) - C(L_p + 1)`,
+one for N = a - b and D = a + b, one for the magnitude and sign of N, eight
+steps of a restoring divider that give :math:`\lfloor 128|N|/D \rfloor` with
+one integer and seven fraction bits, and one to hand the refined peak
+:math:`e = 256 L_p + \delta` to the profile unit. The offset is forced to zero
+at an edge lag and for D of zero or less. The channel has a valid peak when
+:math:`C(L_p) > 0`.
+
+A lane overwrites its peak at the first walk of its next channel, 127 cycles
+after the peaks are raised whatever the value of M (a pass of 127 + M cycles less
+the walk of M cycles). The interpolator reads lane 7 at cycle 93, which leaves
+34 cycles of margin. The assertions ``peak_still_held`` and
+``slot_not_missed`` in ``peak_interpolator`` check the deadline and that the
+eight lanes are done before the next slot's peaks arrive.
+
+3.5 Profile update
+------------------
+
+The 64 profile entries are 16-bit registers with load enables (1,024
+flip-flops). A clear loads zero into all of them in one cycle. A row of eight
+whole-sample shifts, :math:`s = \lfloor(p + 128)/256\rfloor`, is read for the
+reformer or the lanes two cycles after its slot is selected.
+
+Each refined peak is accepted when the unit is idle and takes 13 cycles: the
+accept, the difference :math:`256 s + e - p`, nine shift-and-add steps of the
+9-bit gain, the rounding and the write of p + u. The sum and the largest and
+smallest update are kept as the updates arrive. A channel without a valid peak
+counts as u = 0. After the 64th update the unit computes the mean, then passes
+once over the 64 entries, writing :math:`\min(4096, \max(-4096, p - m))` back,
+and takes the convergence decision from the extremes of the updates. The
+mean removal takes 66 cycles. Until it runs, the entries may hold unclamped
+values within 16 bits.
+
+3.6 Sequencer and status
+------------------------
+
+The sequencer phases are given in the following table.
+
+=============== ==================================================================
+Phase           Action and exit
+=============== ==================================================================
+IDLE            Starts a segment when one is loaded, the previous packet has been
+                accepted and the core holds a configuration. It captures GAIN,
+                THRESHOLD and ITER_LIMIT, clears the profile and starts the reform.
+REFORM          Ends when the reformer has written its last word
+SETTLE_ROW      4 cycles, so that the shift row of slot 0 reaches the lanes
+CORRELATE       8 slots of P passes, back to back
+UPDATE          Ends when the profile unit has removed the mean. The next reform
+                starts at once.
+FINAL_REFORM    Reform with the updated profile. At its end the store is released,
+                the packet starts and the status is handed over, all in one cycle.
+=============== ==================================================================
+
+An iteration limit of 0 goes from IDLE to FINAL_REFORM. The iteration timer
+starts at 1 on the edge that starts the reform and counts until the profile
+unit finishes, saturating at 16,383. The longest iteration of the segment is
+reported as CYCLES. The status counters in ``config_crossing`` take the
+segment one cycle after the final reform ends and start a status transfer
+(section 6.3).
+
+3.7 Output
 ----------
 
-After the final reform the block releases the banks to the next segment and
-sends the packet: 16 beats of profile read from the profile unit and 64 beats
-of beamsum read from the beamsum SRAM, two words a beat.
+The result output reads the profile through the read port of the profile
+unit, four entries a beat, and the beamsum SRAM, two words a beat. A beat is
+assembled in full before it moves to the output register, and the reads of
+the next beat start only then. A packet of 80 beats therefore takes 498
+cycles with ``out_ready`` held high. ``out_valid``, ``out_data`` and
+``out_last`` come from the output register and hold until the beat is
+accepted.
 
 4 Schedule and cycle budget
 ===========================
@@ -149,25 +263,31 @@ last beat has been accepted, because reform and update write the beamsum SRAM
 and the profile that output reads. Every SRAM is used by one phase at a time,
 so no access arbitration is needed.
 
-The cycles of one iteration are derived in the following table for
-``MACS_PER_LANE`` = 4, 5 and 6. The limit is 10,500 cycles.
+The cycles of one iteration are given in the following table. The totals
+were measured by the iteration timer (CYCLES register) in simulation of the
+RTL at each value of M. The limit is 10,500 cycles.
 
-=============================================== ======== ======== ========
-Phase                                           M = 4    M = 5    M = 6
-=============================================== ======== ======== ========
-Reform, 8 blocks of 72 reads, pipeline, drain   about 720 about 720 about 720
-Passes per channel, :math:`\lceil 33/M \rceil`   9        7        6
-Cycles per pass, 127 + M                        131      132      133
-Correlation, 8 slots x passes x cycles          9,432    7,392    6,384
-Interpolation of the last slot, mean removal    about 220 about 220 about 220
-Iteration total                                 10,372   8,332    7,324
-=============================================== ======== ======== ========
+============================================== ======== ======== ======== ========
+Phase                                          M = 3    M = 4    M = 5    M = 6
+============================================== ======== ======== ======== ========
+Reform, 576 reads, pipeline, drain             605      605      605      605
+Settling of the slot 0 row                     4        4        4        4
+Passes per channel, :math:`\lceil 33/M \rceil` 11       9        7        6
+Cycles per pass, 127 + M                       130      131      132      133
+Correlation, 8 slots x passes x cycles         11,440   9,432    7,392    6,384
+Last walk, last slot's 8 updates, mean removal 194      195      196      197
+Iteration, measured                            12,243   10,236   8,197    7,190
+============================================== ======== ======== ======== ========
 
-At M = 4 the margin is about 130 cycles, so the passes must run back to back
-and the reform must read two samples per access. A reform that read one
-sample per access would take 1,024 cycles and exceed the limit. At M = 3 an
-iteration would take about 12,300 cycles, so 3 is not used. The workload run
-of the testbench reads the measured figure from the CYCLES register.
+At M = 4 the margin is 264 cycles, so the passes must run back to back and
+the reform must read two samples per access. A reform that read one sample
+per access would take about 1,024 cycles and exceed the limit. M = 3 misses
+the limit and is not used. The workload run of the testbench reads the figure
+from the CYCLES register and prints ``FIGURE iteration_cycles 10236``.
+
+From the last input beat to the first result beat a segment takes
+10,236 x N + 616 to 620 cycles at M = 4, with N iterations (21,090 cycles for
+N = 2 in the workload run).
 
 5 Memories
 ==========
@@ -186,7 +306,7 @@ Beamsum        RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78 Words 0 to 15 an
 ============== ================================ =============== ======================================
 
 The nine macros cover 8 x 79,720 + 49,489 = 687,248 um2. The read data of
-every macro is captured by a register at its pins with no logic in between.
+each macro is captured by a register at its pins with no logic in between.
 The 512x32 access takes 6.4 to 6.6 ns at the slow corner, which leaves about
 1.3 ns of the 8.695 ns period after 0.26 ns of uncertainty and the 5% derate.
 
@@ -196,7 +316,7 @@ The 512x32 access takes 6.4 to 6.6 ns at the slow corner, which leaves about
 6.1 Clocks
 ----------
 
-The clocks by mode are given in the following table. Every clock carries
+The clocks by mode are given in the following table. Both clocks carry
 0.26 ns of setup and 0.05 ns of hold uncertainty, and 5% derates apply early
 and late.
 
@@ -208,97 +328,149 @@ Clock     func               shift
 ========= ================== ===========
 
 Each lane has a clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``) for its
-MACs and lag registers, enabled during correlation, and the reformer has one
-for its accumulators, enabled during reform. The gate's test enable is
-``scan_en``, and ``scan_mode`` forces the gate open.
+lag registers and MACs. It is enabled from the end of the reform of an
+iteration to the end of its update, through one register in the lane. The reformer has one
+for its trees, ring and holding register, enabled from the start of a reform
+to the end of its drain. The test enable of each gate is ``scan_en``, and
+``scan_mode`` forces the gate open.
 
 6.2 Resets
 ----------
 
-Each clock has its own reset. A reset synchronizer of two stages samples the
-raw reset as data, so the internal reset both asserts and releases at a clock
-edge of its own domain. No register can then load a partial value because a
-reset arrived inside its setup window, which matters most for the register
-that loads the held configuration bus. The raw reset reaches nothing but the
-synchronizer. ``scan_mode`` bypasses the synchronizers.
+Each clock has its own reset. A reset synchronizer of two stages with no reset
+of their own samples the raw reset as data, so the internal reset both asserts
+and releases at an edge of its own clock. No register can then load a partial
+value because a reset arrived inside its setup window, which matters most for
+the register that loads a held bus. The raw reset reaches nothing but the
+synchronizer, and its clock must run for the reset to act. ``scan_mode``
+bypasses the synchronizers.
 
-The minimum reset length is 4 cycles of the reset's own clock. Two cycles are
-needed for the synchronizer to take the assertion, and the internal reset then
-clears every register of the domain in one edge. The crossings need no longer
-reset, because each side recovers through the forced transfers of section 6.3
-after the release.
+The minimum reset length is 4 cycles of the reset's own clock. The
+synchronizer takes two edges to pass the assertion, and the internal reset
+then clears all registers of the domain at once. The crossings need no
+longer reset, because each side recovers through the forced transfers of
+section 6.3 after the release.
 
 6.3 Crossings
 -------------
 
-Configuration moves from ``pclk`` to ``clk`` as a held bus of 28 bits
-(gain, threshold, iteration limit and a restart mark), qualified by a toggle
-request through a two-stage synchronizer and acknowledged by a toggle back.
-Status returns the same way. No other signal crosses. The held bus is a
-register of its own, loaded only when a transfer starts and cleared by neither
-reset, so a reset never changes it under a capture. The end of either reset
-starts a transfer marked as a restart in its own direction, and the other side
-answers a marked transfer with a transfer of its own. Both copies are
-therefore refreshed after either reset, and ``in_ready`` stays low until the
-core holds a copy taken after its own reset.
+Configuration moves from ``pclk`` to ``clk`` as a held bus of 29 bits (a
+restart mark, GAIN, THRESHOLD and ITER_LIMIT). Status returns as a held bus of
+35 bits (a restart mark, ITERATIONS, CONVERGED, SEGMENTS, FRAME_ERRORS and
+CYCLES). Each bus is qualified by a toggle request through a two-stage
+synchronizer and acknowledged by a toggle back. No other signal crosses. The
+held bus is a register of its own, loaded only when a transfer starts and
+cleared by neither reset, so a reset never changes it under a capture. A
+transfer takes one edge to start, two edges of the receiving clock to be seen
+and one to be captured, and three edges of the sending clock for the
+acknowledge. A write or a status change that arrives while a transfer is in
+flight is sent when the acknowledge returns.
 
-A transfer takes at most 1 ``pclk`` cycle to start, 3 ``clk`` cycles to be
-seen and captured, and 3 ``pclk`` cycles for the acknowledge, so a forced
-exchange after a reset completes within about 12 ``pclk`` cycles. The
-interface document gives 20 ``pclk`` cycles as the bound.
+After a reset each side counts its own edges before it takes part. Its
+synchronizers hold reset zeros for two edges after the internal release. At
+the third edge it aligns its acknowledge with the incoming request without a
+capture, because the other side may be loading its held bus again, and from
+the fourth edge it captures. It starts its own transfer, marked as a restart,
+at the fifth edge on ``pclk`` and the eleventh on ``clk``, by which time the
+other side has answered the toggle that the reset cleared. The other side
+answers a marked transfer with a transfer of its own. Both copies are therefore refreshed after either reset, a transfer lost
+in the alignment is repeated as that answer, and ``in_ready`` stays low until
+the core holds a copy taken after its own reset. These counts hold for the
+clock ratio of the func mode and the minimum reset lengths of section 6.2.
+
+The recovery times measured in the RTL runs reset_core, reset_apb and
+reset_both are given in the following table. The interface document gives
+20 ``pclk`` cycles (400 ns) as the bound of each.
+
+======================================================== ===============
+Event                                                    Measured
+======================================================== ===============
+``rst_n`` release to a fresh configuration in the core   157 to 220 ns
+``presetn`` release to the reset values in the core      140 to 163 ns
+``presetn`` release to the core's status in STATUS       115 to 219 ns
+======================================================== ===============
 
 7 Floorplan
 ===========
 
-The core outline is an L. Its bounding box is 2,570 um by 1,285 um, with the
-northeast quadrant (x above 1,285 um and y above 642 um) left to the transmit
-pulser controller. The L core covers 2,570 x 1,285 - 1,285 x 643 =
-2,476,195 um2. At the planned 54% utilization the cells and macros take
-1,337,145 um2, which leaves 649,897 um2 for standard cells. The regions are
-given in the following table.
+The core outline is an L. Its bounding box is 2,842.56 um by 1,421.28 um,
+with the northeast quadrant (1,421.28 um by 710.64 um) left to the transmit
+pulser controller. The L core covers 2,842.56 x 1,421.28 - 1,421.28 x 710.64
+= 3,030,055 um2. At 54% utilization the cells and macros may take
+1,636,230 um2, which leaves 948,982 um2 for standard cells after scan
+replacement. The floorplan stage of the flow measured 1,643,329 um2 of cells and
+macros after scan replacement, 54.2% of the L core. The die is the L of the
+core with a margin of 5.76 um at the west and east edges and 7.56 um at the
+south and north edges (2,854.08 um by 1,436.40 um, notch above x = 1,432.80 um
+and y = 725.76 um).
+
+The regions are given in the following table, in die coordinates.
 
 ============ ========================= ====================================================
 Region       Extent (um)               Contents
 ============ ========================= ====================================================
-Corner block x 0 to 1,285, y 0 to 642  ``input_stage`` at the west edge, the beamsum SRAM on
+Corner block x 0 to 1,433, y 0 to 726  ``input_stage`` at the west edge, the beamsum SRAM on
                                        the south edge below the inside corner with its pins
                                        north, reformer, interpolator, profile unit and
                                        sequencer around the inside corner, result output
                                        and APB at the southwest
-West leg     x 0 to 1,285, y 642 to    Banks 0 to 3 in two rows at the west end (upper row
-             1,285                     on the north edge, pins south; lower row pins north),
+West leg     x 0 to 1,433, y 726 to    Banks 0 to 3 in two rows at the west end (upper row
+             1,436                     on the north edge, pins south; lower row pins north),
                                        lanes 0 to 3 between the rows and toward the corner
-South leg    x 1,285 to 2,570, y 0 to  Banks 4 to 7 in two rows at the east end (on the
-             642                       notch edge, pins south; on the south edge, pins
+South leg    x 1,433 to 2,854, y 0 to  Banks 4 to 7 in two rows at the east end (on the
+             726                       notch edge, pins south; on the south edge, pins
                                        north), lanes 4 to 7 between them and to the west
 ============ ========================= ====================================================
 
+The macro positions are given in the following table. Each macro is flush
+with the core edge that it sits on and has a 30 um placement keep-out.
+
+=========== ======== ======== =========== =========
+Macro       x (um)   y (um)   Orientation Pin edge
+=========== ======== ======== =========== =========
+Bank 0      5.76     1,237.50 R0          south
+Bank 1      422.40   1,237.50 R0          south
+Bank 2      5.76     718.20   MX          north
+Bank 3      422.40   718.20   MX          north
+Bank 4      2,015.04 526.86   R0          south
+Bank 5      2,431.68 526.86   R0          south
+Bank 6      2,015.04 7.56     MX          north
+Bank 7      2,431.68 7.56     MX          north
+Beamsum     1,010.40 7.56     MX          north
+=========== ======== ======== =========== =========
+
 Macros are placed in R0 or MX only, so that their Metal4 supply pins run
-vertically and cross the Metal5 straps. The inputs ``in_*`` sit on the corner
-block's west edge. The result stream and the APB sit on the south edge west of
+vertically under the Metal5 straps. The inputs ``in_*`` sit on the corner
+block's west edge. The APB and the result stream sit on the south edge west of
 the beamsum SRAM, ``clk`` and ``rst_n`` on the south edge just east of it, and
 the scan ports between them and the south leg's banks. No pin lies within a
-macro's span and halo, and no pin sits on the north, east or notch edges.
+macro's span and keep-out, and no pin sits on the north, east or notch edges.
 
 8 Power grid
 ============
 
-The grid uses Metal1 followpins, horizontal Metal5 straps and vertical
-TopMetal1 straps. TopMetal2 belongs to the chip. Metal5 straps also cross every
-macro over its whole height, because the macros' Metal4 ``VDDARRAY!`` pins
-start 45.5 um from the pin edge while ``VDD!`` and ``VSS!`` run the full
-height. The TopMetal1 straps are the block's supply pins. The notch has no
-grid. Static IR drop must stay within 3% per rail, measured with feed points
-where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+The grid uses Metal1 followpins and vertical TopMetal1 straps, 2.2 um wide.
+VDD and VSS straps alternate at 37.8 um, so each net has a strap at a pitch
+of 75.6 um, and the rails connect to them through via stacks. The TopMetal1
+straps are the block's supply pins. There is no ring and no TopMetal2, which
+belongs to the chip. Metal5 straps (2 um wide, 25.2 um pitch) are placed only
+over the macros and cross each one over its whole height, because the macros'
+Metal4 ``VDD!`` pins run only in the 38.8 um band at the pin edge and the
+``VDDARRAY!`` pins start 45.5 um from it. The notch has no grid.
+
+Static IR drop must stay within 3% of the supply per rail, measured with feed
+points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+at the pitch given in the integration notes (Aberration corrector: integration
+notes, section 6).
 
 9 Scan
 ======
 
-Every flip-flop is replaced by its scan twin and stitched into 16 chains: 15
-on ``clk``, balanced in length, and one on ``pclk``. No chain mixes clocks,
-because the approved list has no lockup latch, and no chain ends on the first
-stage of a synchronizer. ``scan_mode`` bypasses the reset synchronizers and
-opens the clock gates.
+Every flip-flop is replaced by its scan twin at the floorplan stage and
+stitched into 16 chains after placement: 15 on ``clk``, balanced in length,
+and one on ``pclk``. No chain mixes clocks, because the approved list has no
+lockup latch, and no chain ends on the first stage of a synchronizer.
+``scan_mode`` bypasses the reset synchronizers and opens the clock gates.
 
 10 Timing
 =========
@@ -306,15 +478,17 @@ opens the clock gates.
 The critical timing relations are given in the following table.
 
 ============================== ==================================================================
-Path                           Plan
+Path                           Design
 ============================== ==================================================================
 Bank read                      6.4 to 6.6 ns access, capture register at the pins
-Beamsum address to lag chain   4 cycles, channel addresses 2 cycles later
+Beamsum address to lag chain   4 cycles from the address register at the SRAM, channel
+                               addresses 2 cycles later (section 3.3)
 Lag MAC accumulate             16-bit product register into a 24-bit sum in one cycle
 Input ports                    3.5 ns outside leaves about 4.5 ns to registers at the west pins
 Output ports                   3.9 ns outside, registers at the south pins
 APB                            10 ns in and out, responses from registers loaded in setup
 Corner crossings               one register stage a millimetre
+Clock crossings                held buses bounded to one ``clk`` period, no hold check
 ============================== ==================================================================
 
 11 Cell list
@@ -333,5 +507,59 @@ the tie, fill and decap cells stay approved. Hold is fixed with buffers alone.
 12 Size
 =======
 
-The size is counted at the first synthesis and recorded here with the value
-of ``MACS_PER_LANE`` that it fixed.
+The whole block was synthesized flat with yosys in a scratch run outside the
+flow, against the slow library with the withdrawn cells excluded, at M = 4, 5
+and 6. The results are given
+in the following table. The cell counts include the nine macros.
+
+=================================== ========= ========= =========
+Figure                              M = 4     M = 5     M = 6
+=================================== ========= ========= =========
+Cells                               39,975    44,446    49,970
+Flip-flops                          7,519     7,915     8,299
+Standard-cell area (um2)            742,516   811,980   881,606
+Cells added by one more MAC a lane            4,471     5,524
+=================================== ========= ========= =========
+
+All values from 4 to 6 lie above the planned 31,000 cells, so the sizing
+rule (the value between 4 and 6 that comes nearest 31,000) gives
+M = 4. One more MAC a lane adds eight MACs and their lag registers, about
+4,500 to 5,500 cells against a first estimate of 2,200 to 2,700, because an 8x8
+multiply and a 24-bit add take about 560 cells without a full-adder cell.
+
+The units synthesized alone at M = 4 are given in the following table with
+their first estimates. Because each unit is counted alone, the sum
+(40,294) differs slightly from the flat count.
+
+=============================================== ============ ===========
+Unit                                            Synthesized  Estimate
+=============================================== ============ ===========
+``lag_mac``, each                               563          in lane
+``correlator_lane``, eight (3,041 each)         24,328       20,000
+``profile_unit``                                6,702        2,200
+``beam_reformer``                               4,031        2,600
+``peak_interpolator``                           1,716        700
+``segment_bank``, eight (177 each)              1,416        1,000
+``sequencer``                                   533          300
+``beamsum_store``                               79           300
+I/O units                                       1,489        2,300
+=============================================== ============ ===========
+
+The lane count includes its MACs. The I/O units are ``input_stage``,
+``result_output``, ``apb_registers`` and ``config_crossing``, counted
+together.
+
+The profile unit is three times its estimate because its 1,024 storage bits
+are flip-flops with load enables.
+
+The synthesis of the flow keeps the unit boundaries, and its netlist is the
+one that sign-off holds to the specification's cell limit. Its figures are
+given in the following table. The final figure is entered from the report of
+the final flow run.
+
+============================================ ======== ========================= ==========================================================================
+Run                                          Cells    Area with macros (mm2)    Source
+============================================ ======== ========================= ==========================================================================
+ORFS synthesis at M = 4, earlier run         53,438   1.54                      hierarchical report of that run
+ORFS synthesis at M = 4, final run           pending  pending                   build/flow/reports/ihp-sg13g2/aberration_corrector/base/synth_units.txt
+============================================ ======== ========================= ==========================================================================

@@ -1,0 +1,225 @@
+.. ===========================================================================
+.. integration.rst : hand-off and integration notes for the chip
+.. ===========================================================================
+
+==================================================
+Aberration corrector: integration notes
+==================================================
+
+1 Block
+=======
+
+``aberration_corrector`` is handed to the chip as one hard block with an
+L-shaped outline. It contains the standard cells of the corrector, restricted
+to the approved cell list, and nine single-port SRAM macros (eight
+RM_IHPSG13_1P_512x32_c2_bm_bist and one RM_IHPSG13_1P_256x32_c2_bm_bist). The
+SRAM BIST ports are tied inactive inside the block, so the memories are
+reached only through the functional ports. The function, ports and registers
+are given in the interface document (Aberration corrector: interface), and
+the organisation, floorplan and sizes in the specification (Aberration
+corrector: design specification).
+
+2 Hand-off views
+================
+
+The views handed to the chip are listed in the following table. All except
+the constraints and the cell-list files are written from the final routed
+database.
+
+=============== ==================================================================================
+View            Content
+=============== ==================================================================================
+GDS             Final layout, with the SRAM layouts merged
+LEF abstract    L-shaped abstract: outline, signal pins on Metal3 and Metal4, VDD and VSS pins on
+                TopMetal1, obstructions on Metal1 to TopMetal1 over the L only
+Liberty         Timing model of the block in the func mode at the slow and fast corners
+Netlist         Final gate-level Verilog with the scan chains
+SPEF            Parasitics extracted from the final database
+SDC             ``constraints/func.sdc`` and ``constraints/shift.sdc``, one per mode, which
+                source ``constraints/common.tcl`` and ``constraints/crossings.tcl``
+Cell list       ``flow/withdrawn_cells.txt``, the table of withdrawn cells,
+                ``scripts/apply_cell_list.py``, which writes kit views without them, and
+                ``scripts/check_cell_list.py``, which fails on any withdrawn instance in a netlist
+=============== ==================================================================================
+
+The SDC files reference each port budget to the mean clock arrival at the
+block's registers through the ``at_mean_arrival`` procedure of the sign-off
+tool's ``sdc.tcl``. A chip flow that reads them must provide that procedure
+or replace the budget lines with its own clock reference. Any cell that the
+chip places inside or next to the block must come from the same approved
+list, so the chip flow should read the filtered views that
+``scripts/apply_cell_list.py`` writes.
+
+3 Outline
+=========
+
+The die of the block is an L whose corners are given in the following table.
+The bounding box is 2,854.08 um by 1,436.40 um.
+
+====== ========= =========
+Corner x (um)    y (um)
+====== ========= =========
+1      0.00      0.00
+2      2,854.08  0.00
+3      2,854.08  725.76
+4      1,432.80  725.76
+5      1,432.80  1,436.40
+6      0.00      1,436.40
+====== ========= =========
+
+The northeast quadrant of the bounding box (x above 1,432.80 um, y above
+725.76 um, 1,421.28 um by 710.64 um) is the notch kept for the transmit pulser
+controller. The block has no cell, row, pin, supply strap or routing in the
+notch on any layer, so the controller can be placed there with its own metal
+on every layer. Over the L the block uses Metal1 to TopMetal1 and has no metal
+above TopMetal1. TopMetal2 belongs to the chip over the whole block, and the
+chip may route its supply and signals across the block on TopMetal2 only.
+
+The cell rows stop 5.76 um inside the west and east die edges and 7.56 um
+inside the south and north die edges, so the same margins lie along both
+edges of the notch. Banks 4 and 5 sit against the notch edge with their pins
+facing south, away from the notch.
+
+4 Pins
+======
+
+The pins by interface are given in the following table, in die coordinates
+of the current floorplan. Within an interface the pins are spread in name
+order. The LEF abstract is the reference for exact positions.
+
+==================== ========================================================= ===== ====== ====================
+Interface            Pins                                                      Edge  Layer  Span (um)
+==================== ========================================================= ===== ====== ====================
+Beamformer stream    ``in_data[127:0]``, ``in_last``, ``in_ready``,            west  Metal3 y 10.1 to 685.4
+                     ``in_valid``
+APB and its clock    ``paddr[11:0]``, ``pclk``, ``penable``, ``prdata[31:0]``, south Metal4 x 9.1 to 541.9
+                     ``pready``, ``presetn``, ``psel``, ``pslverr``,
+                     ``pwdata[31:0]``, ``pwrite``
+Result stream        ``out_data[63:0]``, ``out_last``, ``out_ready``,          south Metal4 x 548.2 to 977.3
+                     ``out_valid``
+Core clock and reset ``clk`` (x 1,462.1), ``rst_n`` (x 1,472.2)                south Metal4 x 1,462.1 to 1,472.2
+Scan                 ``scan_en``, ``scan_in[15:0]``, ``scan_mode``,            south Metal4 x 1,484.6 to 1,977.6
+                     ``scan_out[15:0]``
+==================== ========================================================= ===== ====== ====================
+
+No pin lies on the north, east or notch edges. The south edge has no pin
+from x 980.4 um to 1,457.0 um, where the beamsum SRAM and its keep-out sit,
+or east of x 1,985.0 um, where banks 6 and 7 sit.
+
+5 Clocks, resets and scan
+=========================
+
+5.1 Clocks
+----------
+
+The two clocks are given in the following table. They are asynchronous to
+each other, and the block moves data between them only through its own
+crossings.
+
+========= ======= ================== ========== ====================
+Clock     Pin     func               shift      Domain
+========= ======= ================== ========== ====================
+``clk``   south   8.695 ns (115 MHz) 40 ns      core, streams, scan
+                                                chains 0 to 14
+``pclk``  south   20 ns (50 MHz)     40 ns      APB, scan chain 15
+========= ======= ================== ========== ====================
+
+Each clock is assumed to arrive at its pin from a driver like
+``sg13g2_buf_4``, with 0.26 ns of setup and 0.05 ns of hold uncertainty. The
+insertion delay of each tree is given in the Liberty model.
+
+5.2 Resets
+----------
+
+The resets are given in the following table. Each is active low and enters
+through a two-stage reset synchronizer with no asynchronous path, so its own
+clock must run while the reset is low for the reset to act.
+
+=========== ======= ============================= ==========================================
+Reset       Clock   Minimum low time              Effect at release
+=========== ======= ============================= ==========================================
+``rst_n``   clk     4 ``clk`` cycles (34.8 ns)    ``in_ready`` stays low until the core
+                                                  holds a fresh configuration, within
+                                                  20 ``pclk`` cycles
+``presetn`` pclk    4 ``pclk`` cycles (80 ns)     Register defaults reach the core within
+                                                  20 ``pclk`` cycles
+=========== ======= ============================= ==========================================
+
+The resets may be asserted and released in any order and at any time
+relative to each other. The behaviour of each reset alone is given in the
+interface document (Aberration corrector: interface, section 7).
+
+5.3 Scan
+--------
+
+``scan_mode`` is a static strap, held low in operation and high for the whole
+of a scan test. With it high the reset synchronizers are bypassed, so
+``rst_n`` and ``presetn`` act directly, and every clock gate is open.
+``scan_en`` selects the shift path and is timed on ``clk``. The block has 16
+chains. Chains 0 to 14 run on ``clk`` and chain 15 on ``pclk``, and no chain
+crosses between the clocks, so both clocks must be pulsed in shift. Shift runs
+at 25 MHz on both clocks.
+
+6 Power
+=======
+
+The supply pins are vertical TopMetal1 straps, 2.2 um wide, that run over the
+full height of each leg of the L (y 7.3 um to 1,429.1 um west of the notch,
+y 7.3 um to 724.1 um below it). VDD and VSS alternate at 37.8 um, starting with
+VSS at x 19.36 um, so each net has a strap at a pitch of 75.6 um. The block
+has 37 VDD and 38 VSS straps, no ring, and no metal on TopMetal2.
+
+The chip feeds the block from its own TopMetal2 straps, which run east to west
+and cross the block's straps. Each crossing of two straps of the same net
+takes a TopVia2 array and is a feed point. The block's IR-drop figure assumes
+the chip's TopMetal2 grid of the IHP platform's default, 2.2 um straps with
+VDD and VSS alternating at 37.8 um (a pitch of 75.6 um for each net). This
+gives each net a feed point at every 75.6 um by 75.6 um over the whole L. The
+chip grid over the block must be at least that dense.
+
+The specification limits static IR drop to 3% of the supply on each rail
+(36 mV at 1.2 V). In the chip the drop of the chip grid from the pads to the
+feed points and the drop of the block grid from the feed points to the cells
+add, so the limit is shared between the two levels. The block's figure covers
+only its own grid. The chip's plan must set the share of each level so that
+the sum stays within the limit.
+
+7 Port budgets
+==============
+
+The external budgets are given in the following table. An input budget is the
+time from the mean clock arrival at the block's registers to the arrival of
+the signal at the pin. An output budget is the time that the chip needs after
+the pin. Hold is checked with no external delay. The budgets apply to input
+and output alike.
+
+================== ========================================== ======= ============ ======= ======
+Interface          Ports                                      Clock   func         shift   Load
+================== ========================================== ======= ============ ======= ======
+Beamformer stream  ``in_*``                                   clk     3.5 ns       16 ns   10 fF
+Result stream      ``out_*``                                  clk     3.9 ns       16 ns   40 fF
+APB                ``psel``, ``penable``, ``pwrite``,         pclk    10 ns        16 ns   20 fF
+                   ``paddr``, ``pwdata``, ``prdata``,
+                   ``pready``, ``pslverr``
+Core scan          ``scan_en``, ``scan_in[14:0]``,            clk     3.48 ns      16 ns   20 fF
+                   ``scan_out[14:0]``
+APB scan           ``scan_in[15]``, ``scan_out[15]``          pclk    8 ns         16 ns   20 fF
+Resets             ``rst_n``, ``presetn``                     own     asynchronous 16 ns   20 fF
+================== ========================================== ======= ============ ======= ======
+
+The scan budgets are 40% of the period of their clock. In the shift mode every
+port has 40% of the 40 ns period, and the beamformer stream is loaded with
+20 fF. Each input is assumed driven by ``sg13g2_buf_4``. ``scan_mode`` is
+static and has no budget. In the func mode ``scan_en`` and ``scan_mode`` are
+held low. All ports are registered at the block boundary, and no
+combinational path runs from an input to an output.
+
+8 Status
+========
+
+The block is not yet signed off. The clock tree, the chain stitching, routing
+and the hand-off views have not been run, so no timing, IR-drop or layout
+figure exists for the final database, and the insertion delays and the
+Liberty model are not yet available. The pin and strap positions above are
+those of the current floorplan. The project README gives the current figures
+and the open items.
