@@ -146,8 +146,9 @@ segment counts as processed when its final reform has finished, which is
 before its result packet starts. FRAME_ERRORS counts framing errors modulo
 256. CYCLES is the longest iteration of the last processed segment, from the
 start of its reform to the end of its profile update, and is zero for a
-segment processed with an iteration limit of 0. STATUS and CYCLES are
-cleared by a core reset and by an APB reset.
+segment processed with an iteration limit of 0. It saturates at 16,383.
+A core reset clears STATUS and CYCLES. An APB reset clears the APB copy until
+the core sends its values again (section 7.2).
 
 4.2 Transfers
 -------------
@@ -155,7 +156,8 @@ cleared by a core reset and by an APB reset.
 An access to a mapped address with ``paddr[1:0]`` = 0 completes with
 ``pslverr`` low. A write to STATUS or CYCLES, an unmapped address or a
 misaligned address completes with ``pslverr`` high and changes nothing. A
-read of an unmapped or misaligned address returns zero.
+read of an unmapped or misaligned address completes with ``pslverr`` high and
+returns zero.
 
 ``prdata``, ``pready`` and ``pslverr`` come from registers. The slave loads
 its response at the ``pclk`` edge that samples the setup phase (``psel``
@@ -304,10 +306,11 @@ and the next segment's processing waits for it, but no data is lost. Likewise
 
 ``rst_n`` is asserted asynchronously at the port and reaches the core logic
 at the next ``clk`` edges through a reset synchronizer, which also
-synchronises its release. Its minimum low time is 4 ``clk`` cycles. A core
+synchronises its release. Its minimum low time is 4 ``clk`` cycles, with
+``clk`` running, because the synchronizer samples the reset as data. A core
 reset alone returns the core to idle, discards any partial segment, any
 segment in processing and any packet in progress, and clears the profile,
-SEGMENTS, FRAME_ERRORS and CYCLES. ``in_ready`` and ``out_valid`` are low
+STATUS and CYCLES. ``in_ready`` and ``out_valid`` are low
 from the second ``clk`` edge after ``rst_n`` falls until the reset has ended.
 The APB registers keep their values. After the release ``in_ready`` stays
 low until the core holds a copy of the configuration taken after its reset,
@@ -318,7 +321,7 @@ which takes at most 20 ``pclk`` cycles.
 
 ``presetn`` is asserted asynchronously at the port and reaches the APB logic
 at the next ``pclk`` edges through a reset synchronizer. Its minimum low time
-is 4 ``pclk`` cycles. An APB reset alone restores GAIN, THRESHOLD and
+is 4 ``pclk`` cycles, with ``pclk`` running. An APB reset alone restores GAIN, THRESHOLD and
 ITER_LIMIT to their reset values and clears the APB copy of STATUS and
 CYCLES. The reset values reach the core copy within 20 ``pclk`` cycles of
 the release and are used by the next segment whose first reform starts after

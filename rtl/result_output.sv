@@ -162,12 +162,24 @@ module result_output (
   // Beat assembly
   // --------------------------------------------------------------------------
 
+  // Each field is written by its own select rather than a variable part
+  // select, whose shifter form Yosys writes out as an out-of-range slice that
+  // simulators read as zero.
   always_ff @(posedge clk) begin
     if (profile_landing) begin
-      assembly_data[16*profile_landing_slot +: 16] <= profile_read_value;
+      case (profile_landing_slot)
+        2'd0:    assembly_data[15:0]  <= profile_read_value;
+        2'd1:    assembly_data[31:16] <= profile_read_value;
+        2'd2:    assembly_data[47:32] <= profile_read_value;
+        default: assembly_data[63:48] <= profile_read_value;
+      endcase
     end
     if (beamsum_landing) begin
-      assembly_data[32*beamsum_landing_half +: 32] <= beamsum_read_data;
+      if (beamsum_landing_half) begin
+        assembly_data[63:32] <= beamsum_read_data;
+      end else begin
+        assembly_data[31:0] <= beamsum_read_data;
+      end
     end
   end
 

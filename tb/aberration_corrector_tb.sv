@@ -1526,6 +1526,7 @@ module aberration_corrector_tb;
           fail("second segment not loaded while the first packet was held");
         if (packets_done != 0 || beat_number != 1)
           fail($sformatf("%0d beats of the first packet taken with out_ready low", beat_number));
+        #(DRIVE_DELAY);
         out_ready = 1'b1;
       end
       for (int i = 0; i < 3; i++) begin
