@@ -1,0 +1,248 @@
+# ============================================================================
+# clock_report.tcl : insertion delay and skew of clk and pclk
+# ============================================================================
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+
+foreach name {DESIGN_ODB SKEW_LIMIT_NS} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "$name is not set"
+  }
+}
+set skew_limit $::env(SKEW_LIMIT_NS)
+if { ![string is double -strict $skew_limit] || $skew_limit <= 0 } {
+  error "SKEW_LIMIT_NS must be a positive number of nanoseconds, not '$skew_limit'"
+}
+
+set failures [list]
+
+proc fail { message } {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set kit_dir  [expr { [info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$project_root/build/kit" }]
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sdc_file [expr { [info exists ::env(DESIGN_SDC)] ? $::env(DESIGN_SDC) : "$project_root/constraints/func.sdc" }]
+
+# Corner names and Liberty suffixes. The SRAM views are characterized at
+# -55 C where the standard cells are at -40 C.
+set corners {
+  slow { cells slow_1p08V_125C sram slow_1p08V_125C }
+  fast { cells fast_1p32V_m40C sram fast_1p32V_m55C }
+}
+
+read_db $::env(DESIGN_ODB)
+set block [ord::get_db_block]
+
+set macro_masters [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ni $macro_masters } {
+    lappend macro_masters [$master getName]
+  }
+}
+
+define_corners {*}[dict keys $corners]
+dict for {corner suffix} $corners {
+  read_liberty -corner $corner $kit_dir/sg13g2_stdcell_[dict get $suffix cells].lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $sram_dir/${master}_[dict get $suffix sram].lib
+  }
+}
+
+# Port budgets in the SDC follow the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted parasitics when given, else estimates from placement
+if { [info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)] } {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+  set parasitics "extracted"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# timing update ahead of the path walk
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Pin transition that clocks a sink: the edge of its clock-to-output arc,
+# else rise.
+proc active_edge { vertex } {
+  set edges [$vertex out_edge_iterator]
+  set active rise
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] in {"Reg Clk to Q" "Latch En to Q"} } {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# Latency of one pin transition as {clock {corner ns}}. Early and late
+# arrivals carry the 5% derates in opposite directions, so their midpoint is
+# the arrival without derate.
+proc pin_latencies { pin transition } {
+  set vertex [lindex [$pin vertices] 0]
+  set bounds [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator $transition $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { ![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> corner clock mark kind] } {
+        continue
+      }
+      if { $kind ne "prop" } {
+        error "clock $clock is ideal at [get_full_name $pin]"
+      }
+      set edge_time [[sta::find_clock $clock] time [expr { $mark eq "^" ? "rise" : "fall" }]]
+      dict lappend bounds [list $clock $corner] [expr { ([$path arrival] - $edge_time) * 1e9 }]
+    }
+    $paths finish
+  }
+  set latencies [dict create]
+  dict for {key values} $bounds {
+    set middle [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0 }]
+    dict set latencies {*}$key $middle
+  }
+  return $latencies
+}
+
+# ----------------------------------------------------------------------------
+# Sinks and tree cells
+# ----------------------------------------------------------------------------
+
+# Sinks are register and macro clock pins. Clock gates pass the clock on, so
+# they are no sinks, but only buffers and inverters count as tree cells.
+set sinks       [dict create]
+set macro_pins  [dict create]
+set tree_cells  [dict create]
+
+foreach pin [all_registers -clock_pins] {
+  if { ![get_property [get_cells -of_objects $pin] is_clock_gate] } {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+
+foreach cell [get_cells -hierarchical *] {
+  if { [get_lib_cells -quiet -of_objects $cell] eq "" } {
+    continue
+  }
+  set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+  set tree  [expr { [get_property $cell is_buffer] || [get_property $cell is_inverter] }]
+  if { !$macro && !$tree } {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if { ![sta::is_clock $pin] } {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if { $macro && $direction eq "input" } {
+      dict set sinks [get_full_name $pin] $pin
+      dict set macro_pins [get_full_name $pin] 1
+    } elseif { $tree && $direction eq "output" } {
+      dict for {clock corner_latency} [pin_latencies $pin rise] {
+        dict lappend tree_cells $clock [get_full_name $cell]
+      }
+    }
+  }
+}
+
+set arrivals [dict create]
+dict for {name pin} $sinks {
+  set transition [active_edge [lindex [$pin vertices] 0]]
+  dict for {clock corner_latency} [pin_latencies $pin $transition] {
+    dict for {corner latency} $corner_latency {
+      dict lappend arrivals [list $clock $corner] [list $latency $name]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+puts "Database    $::env(DESIGN_ODB)"
+puts "Parasitics  $parasitics"
+puts "Skew limit  [format %.3f $skew_limit] ns"
+puts ""
+puts [format "%-6s %-6s %7s %7s %6s %9s %9s %9s %9s" \
+  Clock Corner Sinks Macros Tree "Min (ns)" "Max (ns)" "Mean (ns)" "Skew (ns)"]
+
+set extremes [list]
+set misses   [list]
+foreach clock {clk pclk} {
+  set tree_count [expr { [dict exists $tree_cells $clock] ? [llength [lsort -unique [dict get $tree_cells $clock]]] : 0 }]
+  if { $tree_count == 0 } {
+    lappend misses "clock $clock has no tree cells, the database predates clock tree synthesis"
+  }
+  foreach corner [dict keys $corners] {
+    if { ![dict exists $arrivals [list $clock $corner]] } {
+      lappend misses "clock $clock reaches no register or macro clock pin at the $corner corner"
+      continue
+    }
+    set sorted [lsort -real -index 0 [dict get $arrivals [list $clock $corner]]]
+    set earliest [lindex $sorted 0]
+    set latest   [lindex $sorted end]
+    set total 0.0
+    set macro_latencies [list]
+    foreach entry $sorted {
+      set total [expr { $total + [lindex $entry 0] }]
+      if { [dict exists $macro_pins [lindex $entry 1]] } {
+        lappend macro_latencies [lindex $entry 0]
+      }
+    }
+    set macros [llength $macro_latencies]
+    set mean [expr { $total / [llength $sorted] }]
+    set skew [expr { [lindex $latest 0] - [lindex $earliest 0] }]
+    puts [format "%-6s %-6s %7d %7d %6d %9.3f %9.3f %9.3f %9.3f" \
+      $clock $corner [llength $sorted] $macros $tree_count \
+      [lindex $earliest 0] [lindex $latest 0] $mean $skew]
+    lappend extremes [format "%-6s %-6s earliest %7.3f ns %s" $clock $corner {*}$earliest]
+    lappend extremes [format "%-6s %-6s latest   %7.3f ns %s" $clock $corner {*}$latest]
+    if { $macros > 0 } {
+      lappend extremes [format "%-6s %-6s macros   %7.3f to %.3f ns" $clock $corner \
+        [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
+    }
+    if { $skew > $skew_limit } {
+      lappend misses [format "%s skew %.3f ns at %s is above the %.3f ns limit" $clock $skew $corner $skew_limit]
+    }
+  }
+}
+puts ""
+puts [join $extremes "\n"]
+puts ""
+
+foreach message $misses {
+  fail $message
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+if { [llength $failures] > 0 } {
+  puts "clock_report: [llength $failures] failures"
+  exit 1
+}
+puts "clock_report: passed"
