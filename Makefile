@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile : implementation flow of aberration_corrector
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+DESIGN      := aberration_corrector
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
+NUM_CORES   := 4
+
+WORK_HOME   ?= $(CURDIR)/build/flow
+KIT_DIR     ?= $(CURDIR)/build/kit
+RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+OBJECTS     := $(WORK_HOME)/objects/ihp-sg13g2/$(DESIGN)/base
+STAMPS      := $(WORK_HOME)/stamps
+
+RTL_FILES     ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(RTL_FILES))
+SDC_FILE      ?= $(CURDIR)/constraints/flow.sdc
+
+ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+             KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+# environment of the checks on one database of the results
+check_env = DESIGN_ODB=$(RESULTS)/$(1) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_VARS=$(OBJECTS)/vars.tcl
+
+.PHONY: all kit synth floorplan place ci-flow floorplan-bad image FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the hash of its inputs changes. Each stage starts
+# from the database that the stage before saved.
+HOOKS_floorplan := flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placement.tcl flow/pdn.tcl \
+                   flow/make_tracks.tcl flow/outline.tcl
+
+# Each stage also hashes the sections of flow/config.mk that it reads.
+CONFIG_synth     = Design Views Synthesis
+CONFIG_floorplan = Design Views Floorplan Routing
+CONFIG_gplace    = Design Views Placement Routing
+CONFIG_place     = Design Views Placement Routing
+
+config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") } \
+  /^\# -{20,}$$/ { ruled = !ruled; next } ruled { title = substr($$0, 3); next } \
+  { keep = title == ""; for (i = 1; i <= count; i++) if (title ~ "^" wanted[i]) keep = 1; if (keep) print }' flow/config.mk
+
+INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py
+INPUTS_synth     = $(VERILOG_FILES) $(SDC_FILE) $(KIT_DIR)/*
+INPUTS_floorplan = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(HOOKS_floorplan)
+INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl
+INPUTS_place     = $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(INPUTS_$*) $(if $(CONFIG_$*),; $(call config_lines,$(CONFIG_$*)) | sha256sum); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum:     $(STAMPS)/kit.done
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
+$(STAMPS)/gplace.sum:    $(STAMPS)/floorplan.done
+$(STAMPS)/place.sum:     $(STAMPS)/gplace.done
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+kit:       $(STAMPS)/kit.done
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+
+$(STAMPS)/kit.done: $(STAMPS)/kit.sum
+	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_DIR)
+	touch $@
+
+# ORFS reads a copy of the SDC from the results folder, where the files that
+# it sources are missing, and later its own rewrite, whose exceptions still
+# name the flops that scan replacement removed. Both are replaced by a line
+# that sources the original. 1_synth.v is the netlist name that the sign-off
+# reads.
+source_sdc = echo "source $(SDC_FILE)" > $(RESULTS)/$(1)
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys
+	$(call source_sdc,1_2_yosys.sdc)
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(ORFS) do-2_1_floorplan
+	$(call source_sdc,2_1_floorplan.sdc)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macro_placement.tcl RUN_LOG_NAME_STEM=2_2_floorplan_macro
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# The keep-outs are judged on cells once they stand on rows.
+$(STAMPS)/place.done: $(STAMPS)/place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) vars
+	$(call check_env,3_place.odb) $(OPENROAD) scripts/check_floorplan.tcl
+	touch $@
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+ci-flow: $(STAMPS)/gplace.done
+	$(ORFS) vars
+	$(call check_env,3_3_place_gp.odb) $(OPENROAD) scripts/check_placed.tcl
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb
+	$(call check_env,3_3_place_gp.odb) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The placement and floorplan checks must reject a database with a turned,
+# unpowered macro and a pin on the north edge, and name the faults.
+BAD = $(WORK_HOME)/bad_floorplan
+
+floorplan-bad: $(STAMPS)/gplace.done
+	$(ORFS) vars
+	DESIGN_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(BAD).odb $(OPENROAD) tests/bad_floorplan.tcl
+	if DESIGN_ODB=$(BAD).odb FLOW_VARS=$(OBJECTS)/vars.tcl \
+	  $(OPENROAD) scripts/check_placed.tcl > $(BAD)_placed.log; then exit 1; fi
+	grep "FAIL .* is placed R180, only R0 and MX are allowed" $(BAD)_placed.log
+	grep "FAIL .*/VDD! has a shape .* that no strap reaches" $(BAD)_placed.log
+	if DESIGN_ODB=$(BAD).odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_VARS=$(OBJECTS)/vars.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD)_floorplan.log; then exit 1; fi
+	grep "FAIL bank [0-9] is R180" $(BAD)_floorplan.log
+	grep "FAIL clk is at .* not on the west or south edge" $(BAD)_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+image: $(STAMPS)/place.done
+	DESIGN_ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/build/$(DESIGN)_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl

@@ -1,0 +1,114 @@
+# ============================================================================
+# config.mk : ORFS settings of aberration_corrector
+# ============================================================================
+
+PROJECT_ROOT                  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_DIR                       ?= $(PROJECT_ROOT)/build/kit
+SRAM_DIR                      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS                    := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME             = aberration_corrector
+export PLATFORM                = ihp-sg13g2
+
+# RTL list kept once, in design.json
+RTL_FILES                     ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
+export VERILOG_FILES          ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE               ?= $(PROJECT_ROOT)/constraints/flow.sdc
+
+# read_slang is built into this yosys
+export SYNTH_HDL_FRONTEND      = slang
+
+# only when given on the command line, otherwise the RTL default holds
+export VERILOG_TOP_PARAMS      = $(if $(MACS_PER_LANE),MACS_PER_LANE $(MACS_PER_LANE))
+
+# ----------------------------------------------------------------------------
+# Views (restricted cell list)
+# ----------------------------------------------------------------------------
+
+ifeq ($(wildcard $(KIT_DIR)/dont_use.txt),)
+  $(error $(KIT_DIR)/dont_use.txt is missing, run make kit first)
+endif
+
+# filtered copies written by make kit
+export SC_LEF                  = $(KIT_DIR)/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS         = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS          = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+# two corners, so that placement and repair see slow setup and fast hold
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                 $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES          = $(KIT_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                 $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES           = $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                 $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# synthesis maps against the setup corner
+export LIB_FILES               = $(SLOW_LIB_FILES)
+
+# withdrawn cells added to the platform list (which also holds slgcp_1,
+# so it is never inferred, while the instances in clock_gate stay)
+export DONT_USE_CELLS         += $(shell grep -v '^\#' $(KIT_DIR)/dont_use.txt)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# keeps unit boundaries for the cell count per unit and the MAC arrays
+export SYNTH_HIERARCHICAL      = 1
+
+# the speed script maps slow logic on this kit
+export ABC_AREA                = 1
+
+# core clock for ABC in ps, since the SDC sets its period through a variable
+export ABC_CLOCK_PERIOD_IN_PS  = 8695
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# L outline as a polygon die, which every stock step through placement
+# takes. The core is 2842.56 x 1421.28 um with the northeast quadrant
+# notched, sized so that cells after scan replacement and SRAMs fill 54% of
+# it, and sits 5.76 um (12 sites) and 7.56 um (2 rows) inside the die.
+export DIE_AREA                = 0 0  2854.08 0  2854.08 725.76  1432.80 725.76  1432.80 1436.40  0 1436.40
+export CORE_AREA               = 5.76 7.56  2848.32 7.56  2848.32 718.20  1427.04 718.20  1427.04 1428.84  5.76 1428.84
+
+# tracks on the cell grid, at the technology LEF's pitches
+export MAKE_TRACKS             = $(PROJECT_ROOT)/flow/make_tracks.tcl
+
+# ABC's buffers are dropped, placement buffers again
+export REMOVE_ABC_BUFFERS      = 1
+
+# unit cell counts, scan replacement and the notch rows
+export POST_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
+
+# keep-out around each SRAM in um, read by the macro and pin step
+# (flow/macro_placement.tcl, in place of the stock macro placer) and the checks
+export SRAM_HALO               = 30
+
+# Metal1 rails, Metal5 over the SRAMs and TopMetal1 straps, no TopMetal2
+export PDN_TCL                 = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# spreads the lanes into both courtyards, which stay half empty at 0.65
+export PLACE_DENSITY           = 0.50
+
+# buffers added by placement get their supplies
+export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# TopMetal1 carries the supply pins and TopMetal2 belongs to the chip
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = Metal5
