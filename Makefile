@@ -144,3 +144,11 @@ floorplan-bad: $(STAMPS)/gplace.done
 image: $(STAMPS)/place.done
 	DESIGN_ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/build/$(DESIGN)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci test
+ci test:
+	bash scripts/ci.sh

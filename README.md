@@ -1,0 +1,116 @@
+# Aberration corrector
+
+`aberration_corrector` is the beamsum-referenced aberration corrector of the
+cardiac ultrasound receive path. It takes one focused RF segment of a receive
+beam (128 samples from each of 64 channels) on a 128-bit stream, forms the
+beamsum, cross-correlates every channel against it over plus and minus 16
+samples, refines each peak by parabolic interpolation and updates a 64-entry
+delay profile, for up to four iterations. The corrected profile and the
+beamsum formed with it leave on a 64-bit stream, and an APB3 slave sets the
+gain, threshold and iteration limit. The block is one flat level on IHP
+SG13G2, restricted to the approved cell list, with a 115 MHz core clock, a
+50 MHz APB clock, nine SRAM macros and an L-shaped outline.
+
+![Placed layout](doc/images/placed.png)
+
+The picture shows the placed design (run place_density_050): banks 0 to 3 in
+the west leg, banks 4 to 7 in the south leg, the beamsum SRAM on the south edge
+below the inside corner, and the notch to the northeast left to the transmit
+pulser controller.
+
+## Status
+
+The block is **not signed off**. The RTL, model and testbench pass, and the
+design places at full size on the L floorplan with timing met at the slow
+corner. The clock tree, routing, GDS and a whole sign-off run are the next
+work. The figures below come from commit 422f5ad and the RTL and testbench of
+that commit, unless a row names another.
+
+The targets and the measured results are given in the following table.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +1.25 ns setup worst slack after placement, ideal clocks | place_density_050 |
+| Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
+| Hold at the fast corner | >= 0 | -0.234 ns before hold repair (not yet repaired) | place_density_050 |
+| Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
+| Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 24 s of simulation | signoff function3 |
+| Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff function3 |
+| Standard cells | planned 31,000, ceiling 62,000 | 54,629 at synthesis, 58,700 placed | synth_m4, place_density_050 |
+| Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
+| Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
+| Hold buffers | < 8% of cell area | not measured (no clock tree yet) | |
+| Static IR drop | <= 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+The run names refer to `runs/runs.csv` and the records beside it. signoff
+function3 is `signoff run signoff/aberration_corrector.toml --only
+lock,design,bench,coverage,mutants` on the RTL and bench of commit daa42d6.
+
+## Closed and open
+
+Closed:
+
+- Interface and specification (`doc/interface.rst`, `doc/specification.rst`),
+  integration notes and the design review table.
+- Bit-exact reference model and generated vectors (`model/`, `tests/cases/`).
+- Full RTL at `MACS_PER_LANE` = 4 and the self-checking testbench, passing in
+  sign-off's bench, coverage and mutant checks.
+- Constraints for the `func` and `shift` modes and the flow SDC, passing
+  `signoff run --early` (sdc, constrained, exceptions).
+- Cell-list filter and netlist check, with `sg13g2_mux4_1` withdrawn.
+- Flow through placement on the polygon L die, scripted macro and pin
+  placement, own power grid, scan replacement.
+
+Open:
+
+- Clock tree, scan stitching, routing, antenna repair, fill, GDS and the ECO
+  stage, then a whole `signoff` run in both modes.
+- The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
+  2,570 x 1,285 um, because the cells take 1.5 times the planned area. The notch
+  grows with it and must be agreed with the chip.
+- The power grid has no Metal5 straps over the core: the grid generator
+  refuses Metal5 parallel to the Metal1 rails (PDN-0179), so Metal5 runs only
+  over the macros and the core is fed from TopMetal1 through stacked vias.
+- Six mutants survive the bar: the scan-mode bypass of the APB reset
+  synchronizer (the bench never sets `scan_mode`), the reset of the profile
+  unit's mean counter, a redundant term of the configuration request, the
+  beamsum read enable stuck on, one lane's first-sample condition, and the
+  configuration capture enable stuck on.
+- Gate-level simulation, equivalence, crossings and every layout check have not
+  run yet.
+
+## Tools
+
+The project needs the `signoff` command installed on the machine; it is the
+sign-off, and only its SIGNOFF PASS counts as signed off. The flow also needs
+OpenROAD-flow-scripts with the IHP SG13G2 platform (`$FLOW_HOME`), the IHP
+SG13G2 kit (`$PDK_ROOT`), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog 13, KLayout and Python 3.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, sign-off's bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
+| `make kit` | Filtered run-time copies of the kit's views under `build/kit/` |
+| `make synth`, `make floorplan`, `make place` | Flow stages, each from the previous stage's saved database |
+| `make image` | Picture of the placed design |
+
+`.ci/run` installs what it needs and calls `make ci`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Top-level testbench |
+| `model/` | Reference model and the vector generator |
+| `tests/` | Vectors and bad inputs that the project writes (`tests/cases/`), own check benches |
+| `constraints/` | SDC by mode and for the flow |
+| `flow/` | ORFS settings, hooks and the withdrawn-cell table |
+| `scripts/` | Cell-list, floorplan, clock, hold-share, scan and CI scripts |
+| `signoff/` | Sign-off configuration and the specification's limits |
+| `doc/` | Interface, specification, integration notes, design review |
+| `runs/` | Table of runs and a record of each run that decided something |
