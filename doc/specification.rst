@@ -561,5 +561,5 @@ the final flow run.
 Run                                          Cells    Area with macros (mm2)    Source
 ============================================ ======== ========================= ==========================================================================
 ORFS synthesis at M = 4, earlier run         53,438   1.54                      hierarchical report of that run
-ORFS synthesis at M = 4, final run           pending  pending                   build/flow/reports/ihp-sg13g2/aberration_corrector/base/synth_units.txt
+ORFS synthesis at M = 4, run synth_m4        53,889   1.55                      synth_units.txt of run synth_m4 (859,759 um2 of standard cells)
 ============================================ ======== ========================= ==========================================================================

@@ -10,8 +10,8 @@ Run record: first placement, outline
 ======
 
 The first synthesis at ``MACS_PER_LANE`` = 4 gave 54,629 cells and
-842,589 um2 of standard cells after ABC's buffers were removed
-(``synth_units.txt`` of run synth_m4). Scan replacement turned 7,818 flip-flops
+842,589 um2 of standard cells after ABC's buffers were removed. After the
+last RTL change of this pass run synth_m4 gave 53,889 cells and 859,759 um2. Scan replacement turned 7,818 flip-flops
 into ``sg13g2_sdfrbpq_1``. On the planned core of 2,570 x 1,285 um with the
 northeast quadrant notched, cells and macros covered 66% of the L core, against
 the 54% that the specification asks for at the start.

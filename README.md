@@ -37,7 +37,7 @@ The targets and the measured results are given in the following table.
 | Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 24 s of simulation | signoff function3 |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff function3 |
-| Standard cells | planned 31,000, ceiling 62,000 | 54,629 at synthesis, 58,700 placed | synth_m4, place_density_050 |
+| Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 58,700 placed | synth_m4, place_density_050 |
 | Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
 | Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
 | Hold buffers | < 8% of cell area | not measured (no clock tree yet) | |
