@@ -69,6 +69,7 @@ def delayed_channels(reference, delays, noise_seed):
 
 EDGE_CHANNELS = {10: 16.0, 37: -16.0, 60: 15.5}
 LATE_CHANNEL = 5
+FAR_LATE_DELAY = 14.0
 
 
 def planted_int_delays():
@@ -93,6 +94,10 @@ def late2_delays():
     return [2.0 if channel == LATE_CHANNEL else 0.0 for channel in range(model.CHANNELS)]
 
 
+def late14_delays():
+    return [FAR_LATE_DELAY if channel == LATE_CHANNEL else 0.0 for channel in range(model.CHANNELS)]
+
+
 def noise_samples():
     rng = random.Random(505)
     return [[rng.randint(-32768, 32767) for _ in range(model.DEPTHS)]
@@ -114,6 +119,7 @@ def build_inputs():
     fraction = planted_frac_delays()
     edges = edges_delays()
     late = late2_delays()
+    far_late = late14_delays()
     zero = [[0] * model.DEPTHS for _ in range(model.CHANNELS)]
     return {
         "planted_int": (delayed_channels(reference, integer, 111), integer,
@@ -128,6 +134,8 @@ def build_inputs():
                       "all channels identical, saturated at +32767 and -32768"),
         "late2": (delayed_channels(reference, late, 777), late,
                   "channel 5 two samples late, others on time"),
+        "late14": (delayed_channels(reference, far_late, 888), far_late,
+                   "channel 5 fourteen samples late, others on time"),
     }
 
 
@@ -221,7 +229,10 @@ def write_readme(inputs, results):
              "is removed, so its entry stays clamped at +4096. Its update keeps U near 40 in "
              "later iterations, and the segment runs to the limit at a threshold of 32.", "",
              "The zero input has no valid peak on any channel, so U is 0 and the segment "
-             "converges after one iteration with a zero profile.", ""]
+             "converges after one iteration with a zero profile.", "",
+             "In late14 the peak of channel 5 lies at lag -14 in the first iteration. From the "
+             "second iteration on its whole-sample shift is -14 while every other channel keeps "
+             "a shift of 0, and its peak moves to lag 0.", ""]
     (CASES / "README.rst").write_text("\n".join(text))
 
 

@@ -901,6 +901,77 @@ module aberration_corrector_tb;
     check_register(address, expected);
   endtask
 
+  // With scan_mode high both resets bypass their synchronizers. A presetn
+  // pulse between two pclk edges must then clear the registers, and a setup
+  // phase sampled at the first edge after a release must need no wait state.
+  task automatic check_scan_resets();
+    int waited;
+
+    next_clk_drive();
+    scan_mode = 1'b1;
+    write_register(ADDR_GAIN, 32'd128);
+    check_register(ADDR_GAIN, 32'd128);
+
+    // presetn between edges
+    @(posedge pclk);
+    #(5.0);
+    presetn = 1'b0;
+    #(5.0);
+    presetn = 1'b1;
+    restore_register_model();
+    check_register(ADDR_GAIN, 32'd256);
+
+    // access in the first cycle after presetn
+    write_register(ADDR_THRESHOLD, 32'd77);
+    presetn = 1'b0;
+    wait_pclk(4);
+    fork
+      begin
+        @(posedge pclk);
+        #(DRIVE_DELAY + 1.0);
+        presetn = 1'b1;
+      end
+      check_register(ADDR_THRESHOLD, 32'd32);
+    join
+    check_settings();
+
+    // rst_n mid-cycle
+    wait_pclk(SETTLE_PCLK);
+    if (sampled_in_ready !== 1'b1)
+      fail("in_ready low before the scan mode core reset");
+    @(posedge clk);
+    #(clk_period / 2.0);
+    rst_n = 1'b0;
+    #(1.0);
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("scan mode rst_n leaves in_ready %b, out_valid %b", in_ready, out_valid));
+    wait_clk(4);
+    #(clk_period / 2.0);
+    rst_n = 1'b1;
+    waited = 0;
+    while (sampled_in_ready !== 1'b1 && waited < 20 * PCLK_PERIOD / clk_period) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sampled_in_ready !== 1'b1)
+      fail("in_ready still low 20 pclk cycles after a scan mode core reset");
+    $display("  scan mode: presetn and rst_n act directly, in_ready back after %0d cycles",
+             waited);
+
+    // back to functional mode through both resets
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    wait_pclk(2);
+    scan_mode = 1'b0;
+    wait_pclk(4);
+    rst_n   = 1'b1;
+    #(3.3);
+    presetn = 1'b1;
+    wait_pclk(SETTLE_PCLK);
+    check_settings();
+    check_status_cleared();
+  endtask
+
   task automatic run_config();
     logic [11:0] unmapped[6]   = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h800, 12'hFFC};
     logic [11:0] misaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A, 12'h00F};
@@ -908,6 +979,8 @@ module aberration_corrector_tb;
     bit          error;
     bit          done;
     int          target;
+
+    check_scan_resets();
 
     // clamps and field widths
     check_write(ADDR_GAIN, 32'h0000_0000, 32'h0000_0000);
@@ -1367,6 +1440,49 @@ module aberration_corrector_tb;
     end
     $display("  presetn over 8 cycles of a status transfer: %0d STATUS reads, all whole",
              poll_reads);
+
+    // rst_n released while presetn is still held
+    held_apb_reset('{128, 32, 1});
+  endtask
+
+  // The core leaves reset while the APB logic stays in reset for longer than a
+  // segment load. No configuration can be copied to the core meanwhile, so
+  // in_ready must stay low until presetn is released, and the segment offered
+  // from the core release must run with the reset values.
+  task automatic held_apb_reset(setting_t programmed);
+    real apb_time = (2 * INPUT_BEATS + 8) * clk_period;
+    int  resets   = core_resets;
+    int  early    = 0;
+
+    configure(programmed);
+    wait_pclk(SETTLE_PCLK);
+    fork
+      pulse_apb_reset(apb_time);
+      begin
+        wait_pclk(2);
+        #(random_real(0.5, clk_period - 0.5));
+        pulse_core_reset(4.0 * clk_period);
+      end
+      begin
+        wait (core_resets != resets);
+        expect_packet("planted_int", DEFAULT_SETTING);
+        send_segment("planted_int");
+      end
+      begin
+        wait (core_resets != resets);
+        while (!presetn) begin
+          @(posedge clk);
+          if (sampled_in_ready === 1'b1 && !sampled_presetn)
+            early++;
+        end
+      end
+    join
+    if (early > 0)
+      fail($sformatf("in_ready high in %0d cycles while presetn was held low", early));
+    wait_packets(packets_done + 1, segment_timeout(4));
+    check_settings();
+    check_status();
+    $display("  rst_n released under a held presetn, then %s", matched_case);
   endtask
 
   // ==========================================================================
@@ -1480,6 +1596,20 @@ module aberration_corrector_tb;
     if (relative > -460 || relative < -564 || high - low > 32)
       fail($sformatf({"late channel 5 reported at %0d against the others (spread %0d), ",
                       "expected about -512"}, relative, high - low));
+
+    // Channel 5 fourteen samples late puts its peak near the lowest lags in the
+    // first iteration and gives it a shift unlike its neighbours' afterwards.
+    run_segment("late14", DEFAULT_SETTING);
+    sum = 0;
+    for (int channel = 0; channel < 64; channel++)
+      if (channel != 5)
+        sum += profile_entry(channel);
+    relative = profile_entry(5) - sum / 63;
+    $display("  channel 5 profile %0d, %0d against the mean of the others", profile_entry(5),
+             relative);
+    if (relative > -3520 || relative < -3648)
+      fail($sformatf("channel 5 fourteen samples late reported at %0d, expected about -3584",
+                     relative));
   endtask
 
   task automatic run_extremes();
