@@ -34,9 +34,9 @@ The targets and the measured results are given in the following table.
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
 | Hold at the fast corner | >= 0 | -0.234 ns before hold repair (not yet repaired) | place_density_050 |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
-| Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 24 s of simulation | signoff function3 |
+| Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 26 s of simulation | signoff survivors |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff function3 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff survivors |
 | Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 58,700 placed | synth_m4, place_density_050 |
 | Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
 | Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
@@ -46,7 +46,9 @@ The targets and the measured results are given in the following table.
 
 The run names refer to `runs/runs.csv` and the records beside it. signoff
 function3 is `signoff run signoff/aberration_corrector.toml --only
-lock,design,bench,coverage,mutants` on the RTL and bench of commit daa42d6.
+lock,design,bench,coverage,mutants` on the RTL and bench of commit daa42d6,
+and signoff survivors is `--only bench,mutants` on the bench of commit
+863b0a6, which adds the tests for the survivors.
 
 ## Closed and open
 
@@ -73,11 +75,11 @@ Open:
 - The power grid has no Metal5 straps over the core: the grid generator
   refuses Metal5 parallel to the Metal1 rails (PDN-0179), so Metal5 runs only
   over the macros and the core is fed from TopMetal1 through stacked vias.
-- Six mutants survive the bar: the scan-mode bypass of the APB reset
-  synchronizer (the bench never sets `scan_mode`), the reset of the profile
-  unit's mean counter, a redundant term of the configuration request, the
-  beamsum read enable stuck on, one lane's first-sample condition, and the
-  configuration capture enable stuck on.
+- Three mutants survive the bar, each with a reason in place of a test: the
+  reset of the profile unit's mean counter (always loaded before it is read),
+  a term of the configuration request that only saves one `pclk` cycle inside
+  the stated 20-cycle window, and the beamsum broadcast load enable stuck on
+  (it matters for power and four-state start-up only).
 - Gate-level simulation, equivalence, crossings and every layout check have not
   run yet.
 
