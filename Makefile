@@ -8,11 +8,12 @@ SHELL       := /bin/bash
 DESIGN      := aberration_corrector
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= python3
-NUM_CORES   := 4
+NUM_CORES   := 8
 
 WORK_HOME   ?= $(CURDIR)/build/flow
 KIT_DIR     ?= $(CURDIR)/build/kit
 RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
 OBJECTS     := $(WORK_HOME)/objects/ihp-sg13g2/$(DESIGN)/base
 STAMPS      := $(WORK_HOME)/stamps
 
@@ -28,8 +29,8 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 # environment of the checks on one database of the results
 check_env = DESIGN_ODB=$(RESULTS)/$(1) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb FLOW_VARS=$(OBJECTS)/vars.tcl
 
-.PHONY: all kit synth floorplan place ci-flow floorplan-bad image FORCE
-all: place
+.PHONY: all kit synth floorplan place cts grt route final eco views ci-flow floorplan-bad image image-routed FORCE
+all: eco
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -44,7 +45,11 @@ HOOKS_floorplan := flow/floorplan.tcl flow/macro_placement.tcl flow/pin_placemen
 CONFIG_synth     = Design Views Synthesis
 CONFIG_floorplan = Design Views Floorplan Routing
 CONFIG_gplace    = Design Views Placement Routing
-CONFIG_place     = Design Views Placement Routing
+CONFIG_place     = Design Views Placement Routing Scan
+CONFIG_cts       = Design Views Placement Routing Clock
+CONFIG_grt       = Design Views Routing Clock Global
+CONFIG_route     = Design Views Routing Detailed
+CONFIG_final     = Design Views Routing Detailed
 
 config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") } \
   /^\# -{20,}$$/ { ruled = !ruled; next } ruled { title = substr($$0, 3); next } \
@@ -54,7 +59,13 @@ INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py
 INPUTS_synth     = $(VERILOG_FILES) $(SDC_FILE) $(KIT_DIR)/*
 INPUTS_floorplan = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(HOOKS_floorplan)
 INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl
-INPUTS_place     = $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl
+INPUTS_place     = $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl flow/scan_stitch.tcl
+INPUTS_cts       = $(RESULTS)/3_place.odb $(SDC_FILE) flow/cts_repair.tcl flow/clock_balance.tcl
+INPUTS_grt       = $(RESULTS)/4_cts.odb flow/global_route.tcl
+INPUTS_route     = $(RESULTS)/5_1_grt.odb
+INPUTS_final     = $(RESULTS)/5_route.odb
+INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl
+INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -65,6 +76,12 @@ $(STAMPS)/synth.sum:     $(STAMPS)/kit.done
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/gplace.sum:    $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum:     $(STAMPS)/gplace.done
+$(STAMPS)/cts.sum:       $(STAMPS)/place.done
+$(STAMPS)/grt.sum:       $(STAMPS)/cts.done
+$(STAMPS)/route.sum:     $(STAMPS)/grt.done
+$(STAMPS)/final.sum:     $(STAMPS)/route.done
+$(STAMPS)/eco.sum:       $(STAMPS)/final.done
+$(STAMPS)/views.sum:     $(STAMPS)/eco.done
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,6 +91,12 @@ kit:       $(STAMPS)/kit.done
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+eco:       $(STAMPS)/eco.done
+views:     $(STAMPS)/views.done
 
 $(STAMPS)/kit.done: $(STAMPS)/kit.sum
 	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_DIR)
@@ -85,6 +108,10 @@ $(STAMPS)/kit.done: $(STAMPS)/kit.sum
 # that sources the original. 1_synth.v is the netlist name that the sign-off
 # reads.
 source_sdc = echo "source $(SDC_FILE)" > $(RESULTS)/$(1)
+
+# From the tree on, the line also sets the flag that takes port budgets
+# against the mean register arrival.
+source_sdc_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_FILE) > $(RESULTS)/$(1)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -109,6 +136,52 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) vars
 	$(call check_env,3_place.odb) $(OPENROAD) scripts/check_floorplan.tcl
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call source_sdc_tree,4_cts.sdc)
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	$(call source_sdc_tree,5_1_grt.sdc)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Repair on the routed database, written as the variant eco beside base.
+# The sign-off reads its 6_final.odb and 6_final.gds, which equal those of
+# base when nothing needs repair.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	$(call source_sdc_tree,../eco/6_final.sdc)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ROUTED_ODB=$(RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS = $(CURDIR)/build/views
+
+$(STAMPS)/views.done: $(STAMPS)/views.sum
+	mkdir -p $(VIEWS)
+	$(ORFS) vars
+	for corner in slow typ fast; do \
+	  DESIGN_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	    FLOW_VARS=$(OBJECTS)/vars.tcl CONSTRAINTS_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/views.tcl | tee $(VIEWS)/$$corner.log; \
+	done
+	cp $(RESULTS)/1_synth.v $(VIEWS)/$(DESIGN)_synth.v
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -152,3 +225,7 @@ image: $(STAMPS)/place.done
 .PHONY: ci test
 ci test:
 	bash scripts/ci.sh
+
+image-routed: $(STAMPS)/eco.done
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/routed_image.tcl

@@ -106,6 +106,53 @@ export POST_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# chains stitched by location once cells are spread, ahead of repair_design
+export PRE_RESIZE_TCL          = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock nets, so a leaf drives 8 sinks at
+# most, and the trunk from the south pin is buffered every 100 um.
+export CTS_CLUSTER_SIZE        = 8
+export CTS_CLUSTER_DIAMETER    = 60
+export CTS_BUF_DISTANCE        = 100
+
+# Repair waits for the SDC to be read again with the tree in place, so that
+# port budgets follow the mean register arrival (flow/cts_repair.tcl).
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export CONSTRAINTS_SDC         = $(SDC_FILE)
+
+# hold fixed by buffers with a small margin over the sign-off uncertainty
+export HOLD_SLACK_MARGIN       = 0.04
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# layer adjustments and signal layers, set where only the router reads them
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/global_route.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Repair after global routing legalised the whole block for every hold move,
+# about 15 s an endpoint here, so hold misses that routing opens are left to
+# the repair stage on the routed database (flow/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# plain fill only, because decap cells break M1.b on this kit
+export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -3,3 +3,7 @@ synth_m4,2026-12-22,6d5cae6 (RTL of 494f2ad),synthesis,,,,,,859759,"53,889 cells
 place_outline_plan,2026-12-22,422f5ad (core 2570 x 1285),floorplan,,,,,,,"66% utilization of the planned L core after scan replacement; outline enlarged"
 place_density_065,2026-12-22,422f5ad (PLACE_DENSITY 0.65),detailed placement,1.17,0.00,,,,,"slow corner, ideal clocks; courtyards half empty"
 place_density_050,2026-12-22,422f5ad,detailed placement,1.25,0.00,-0.545,0,,987574,"slow corner, ideal clocks; fast-corner hold -0.234 ns; 55.3% of the L core; global-route trial with no overflow"
+place_scan_tree_rsz,2026-12-22,working tree (scan stitched; enable tree by repair_design),placement resize,-2.22,-6025.95,,,,,"scan enable built from buf_1 by repair_design; 7,113 enable pins miss setup; run stopped in detailed placement"
+place_scan,2026-12-22,working tree (scan enable tree in scan_stitch.tcl),detailed placement,0.65,0.00,,,,1007140,"16 chains (15 x 511-512 on clk, 140 on pclk); slow corner, ideal clocks"
+cts_grt_repair,2026-12-22,working tree (CTS_BUF_DISTANCE 100; cluster 8 / 60 um),global route repair,0.097,0.00,0.033,0,,1117527,"values after the tree's repair; 3,775 hold buffers (2.5%); clk skew 0.56 ns slow; hold repair after global route at 15 s an endpoint, run stopped"
+route_fill_first,2026-12-22,working tree (fill placed before detailed route),detailed route,-0.20,-1.36,,0,0,,"values at global route without its repair; router converged to 0 violations in 20 min, then post-route antenna repair found 9 and could not place diodes between the fill cells (DPL-0036); database lost"

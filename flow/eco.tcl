@@ -1,0 +1,171 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The routed database of base is read from beside this variant.
+load_design ../base/6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc extract_routed { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# The counts read the checks that report_check_types sets up, and crash
+# without them.
+proc eco_figures { label } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS_DIR)/7_eco_$label.rpt
+  return [dict create \
+    setup    [sta::worst_slack_cmd max] \
+    hold     [sta::worst_slack_cmd min] \
+    slew     [sta::max_slew_violation_count] \
+    capacity [sta::max_capacitance_violation_count] \
+    fanout   [sta::max_fanout_violation_count]]
+}
+
+proc eco_report { label figures } {
+  dict with figures {
+    utl::info FLW 950 [format "%s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+      $label [expr { $setup * 1e9 }] [expr { $hold * 1e9 }] $slew $capacity $fanout]
+  }
+}
+
+extract_routed 7_eco_before
+set before [eco_figures before]
+eco_report "Routed" $before
+
+# ----------------------------------------------------------------------------
+# Nothing to repair
+# ----------------------------------------------------------------------------
+
+# The database and DEF are copied as they are, so the GDS that follows
+# equals that of base.
+dict with before {
+  set clean [expr { $setup >= 0 && $hold >= 0 && $slew == 0 && $capacity == 0 && $fanout == 0 }]
+}
+if { $clean } {
+  utl::info FLW 951 "No violations, the routed database is kept unchanged"
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.odb $::env(RESULTS_DIR)/6_final.odb
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.def $::env(RESULTS_DIR)/6_final.def
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.v   $::env(RESULTS_DIR)/6_final.v
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot of cells and nets
+# ----------------------------------------------------------------------------
+
+proc net_pins { net } {
+  set names [list]
+  foreach iterm [$net getITerms] {
+    lappend names [$iterm getName]
+  }
+  return [lsort $names]
+}
+
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Only new and resized cells move, so the rest of the routing stands.
+set held [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells $name] && [lindex [dict get $cells $name] 3] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute of changed nets
+# ----------------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name  [$net getName]
+  set stale [expr { ![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net] }]
+  if { !$stale } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if { ![dict exists $cells $cell] || [dict get $cells $cell] ne \
+        [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] } {
+        set stale 1
+        break
+      }
+    }
+  }
+  if { $stale && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed $stale
+}
+utl::info FLW 952 "$changed nets rerouted"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
+extract_routed 7_eco_after
+eco_report "Repaired" [eco_figures after]
