@@ -22,17 +22,20 @@ pulser controller.
 
 The block is **not signed off**. The RTL, model and testbench pass, and the
 design places at full size on the L floorplan with timing met at the slow
-corner. The clock tree, routing, GDS and a whole sign-off run are the next
-work. The figures below come from commit 422f5ad and the RTL and testbench of
-that commit, unless a row names another.
+corner. Scan chains are stitched and the clock tree is built and repaired.
+Global routing has no overflow, and a first detailed route converged to no
+violations, but its database was lost in the post-route antenna repair
+(runs/route_fill.rst), so routing is being repeated. GDS and a whole sign-off
+run have not been made yet. Each figure below names the run that made it;
+`runs/runs.csv` gives the commit or state of every run.
 
 The targets and the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +1.25 ns setup worst slack after placement, ideal clocks | place_density_050 |
+| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +0.097 ns setup after the tree's repair; -0.20 ns at global route before its repair | cts_grt_repair, route_fill_first |
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
-| Hold at the fast corner | >= 0 | -0.234 ns before hold repair (not yet repaired) | place_density_050 |
+| Hold at the fast corner | >= 0 | +0.033 ns after the tree's repair, estimated parasitics | cts_grt_repair |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
 | Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 26 s of simulation | signoff survivors |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
@@ -40,9 +43,10 @@ The targets and the measured results are given in the following table.
 | Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 58,700 placed | synth_m4, place_density_050 |
 | Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
 | Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
-| Hold buffers | < 8% of cell area | not measured (no clock tree yet) | |
-| Static IR drop | <= 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Hold buffers | < 8% of cell area | 2.5% (3,775 buffers) after the tree's repair | cts_grt_repair |
+| Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk | place_scan |
+| Routing | no overflow, no violation | 0 overflow at global route; 0 violations after the first detailed route | route_fill_first |
+| DRC, LVS, antennas, IR drop | clean, 3% | not run | |
 
 The run names refer to `runs/runs.csv` and the records beside it. signoff
 function3 is `signoff run signoff/aberration_corrector.toml --only
@@ -63,12 +67,14 @@ Closed:
   `signoff run --early` (sdc, constrained, exceptions).
 - Cell-list filter and netlist check, with `sg13g2_mux4_1` withdrawn.
 - Flow through placement on the polygon L die, scripted macro and pin
-  placement, own power grid, scan replacement.
+  placement, own power grid, scan replacement and stitching, clock tree and
+  global routing.
 
 Open:
 
-- Clock tree, scan stitching, routing, antenna repair, fill, GDS and the ECO
-  stage, then a whole `signoff` run in both modes.
+- Detailed routing with the antenna repair, fill, GDS and the ECO stage, then
+  a whole `signoff` run in both modes, the own scripts on the final netlist
+  and database, and the RTL freeze.
 - The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
   2,570 x 1,285 um, because the cells take 1.5 times the planned area. The notch
   grows with it and must be agreed with the chip.
@@ -97,7 +103,7 @@ Icarus Verilog 13, KLayout and Python 3.
 |---|---|
 | `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, sign-off's bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
 | `make kit` | Filtered run-time copies of the kit's views under `build/kit/` |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each from the previous stage's saved database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make views` | Flow stages, each from the previous stage's saved database; `views` writes the hand-off views to `build/views/` |
 | `make image` | Picture of the placed design |
 
 `.ci/run` installs what it needs and calls `make ci`.
