@@ -7,3 +7,4 @@ place_scan_tree_rsz,2026-12-22,working tree (scan stitched; enable tree by repai
 place_scan,2026-12-22,working tree (scan enable tree in scan_stitch.tcl),detailed placement,0.65,0.00,,,,1007140,"16 chains (15 x 511-512 on clk, 140 on pclk); slow corner, ideal clocks"
 cts_grt_repair,2026-12-22,working tree (CTS_BUF_DISTANCE 100; cluster 8 / 60 um),global route repair,0.097,0.00,0.033,0,,1117527,"values after the tree's repair; 3,775 hold buffers (2.5%); clk skew 0.56 ns slow; hold repair after global route at 15 s an endpoint, run stopped"
 route_fill_first,2026-12-22,working tree (fill placed before detailed route),detailed route,-0.20,-1.36,,0,0,,"values at global route without its repair; router converged to 0 violations in 20 min, then post-route antenna repair found 9 and could not place diodes between the fill cells (DPL-0036); database lost"
+route_final_base,2026-12-23,be251ab,final (GDS),0.287,0.00,-0.288,0,0,1118460,"ORFS final report, routed parasitics; setup at slow, hold worst over corners (hold TNS -8.70 ns); 65,925 standard cells; 172 antenna diodes; no router or antenna violation; ECO stage to repair hold"

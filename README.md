@@ -11,9 +11,9 @@ gain, threshold and iteration limit. The block is one flat level on IHP
 SG13G2, restricted to the approved cell list, with a 115 MHz core clock, a
 50 MHz APB clock, nine SRAM macros and an L-shaped outline.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design (run place_density_050): banks 0 to 3 in
+The picture shows the routed design (run route_final_base): banks 0 to 3 in
 the west leg, banks 4 to 7 in the south leg, the beamsum SRAM on the south edge
 below the inside corner, and the notch to the northeast left to the transmit
 pulser controller.
@@ -21,21 +21,21 @@ pulser controller.
 ## Status
 
 The block is **not signed off**. The RTL, model and testbench pass, and the
-design places at full size on the L floorplan with timing met at the slow
-corner. Scan chains are stitched and the clock tree is built and repaired.
-Global routing has no overflow, and a first detailed route converged to no
-violations, but its database was lost in the post-route antenna repair
-(runs/route_fill.rst), so routing is being repeated. GDS and a whole sign-off
-run have not been made yet. Each figure below names the run that made it;
+design is placed, scan-stitched, clock-tree built, routed with no overflow, no
+router violation and no antenna violation, filled and streamed to GDS at full
+size on the L floorplan (run route_final_base). The routed database still
+misses hold by 0.288 ns (TNS -8.70 ns), which the scripted ECO stage on the
+routed database is to repair. A whole sign-off run on that database was
+started and has not finished. Each figure below names the run that made it;
 `runs/runs.csv` gives the commit or state of every run.
 
 The targets and the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +0.097 ns setup after the tree's repair; -0.20 ns at global route before its repair | cts_grt_repair, route_fill_first |
+| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +0.287 ns setup worst slack after routing, flow's extraction | route_final_base |
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
-| Hold at the fast corner | >= 0 | +0.033 ns after the tree's repair, estimated parasitics | cts_grt_repair |
+| Hold, every corner | >= 0 | -0.288 ns (TNS -8.70 ns) after routing, before the ECO stage | route_final_base |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
 | Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 26 s of simulation | signoff survivors |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
@@ -45,8 +45,9 @@ The targets and the measured results are given in the following table.
 | Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
 | Hold buffers | < 8% of cell area | 2.5% (3,775 buffers) after the tree's repair | cts_grt_repair |
 | Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk | place_scan |
-| Routing | no overflow, no violation | 0 overflow at global route; 0 violations after the first detailed route | route_fill_first |
-| DRC, LVS, antennas, IR drop | clean, 3% | not run | |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations | route_final_base |
+| Standard cells after routing | | 65,925 (1,118,460 um2) | route_final_base |
+| DRC, LVS, IR drop | clean, 3% | not run yet (sign-off run started) | |
 
 The run names refer to `runs/runs.csv` and the records beside it. signoff
 function3 is `signoff run signoff/aberration_corrector.toml --only
@@ -72,9 +73,9 @@ Closed:
 
 Open:
 
-- Detailed routing with the antenna repair, fill, GDS and the ECO stage, then
-  a whole `signoff` run in both modes, the own scripts on the final netlist
-  and database, and the RTL freeze.
+- Hold repair by the ECO stage on the routed database, then a whole `signoff`
+  run in both modes, the own scripts on the final netlist and database, the
+  IR-drop feed points (`[power] sources`) and the RTL freeze.
 - The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
   2,570 x 1,285 um, because the cells take 1.5 times the planned area. The notch
   grows with it and must be agreed with the chip.
