@@ -183,8 +183,10 @@ proc scan_enable_tree { root_net pins } {
     set next [list]
     set index 0
     foreach group [scan_groups $sinks] {
+      # cells and nets get distinct names, since Verilog readers reject a cell
+      # named like a wire
       set name   "scan_enable_${level}_$index"
-      set buffer [odb::dbInst_create $::scan_block $master $name]
+      set buffer [odb::dbInst_create $::scan_block $master "${name}_buffer"]
       set net    [odb::dbNet_create $::scan_block $name]
       set x [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group])) }]
       set y [expr { round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])) }]
