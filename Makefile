@@ -49,7 +49,7 @@ CONFIG_place     = Design Views Placement Routing Scan
 CONFIG_cts       = Design Views Placement Routing Clock
 CONFIG_grt       = Design Views Routing Clock Global
 CONFIG_route     = Design Views Routing Detailed
-CONFIG_final     = Design Views Routing Detailed
+CONFIG_final     = Design Views Routing Detailed Final
 
 config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") } \
   /^\# -{20,}$$/ { ruled = !ruled; next } ruled { title = substr($$0, 3); next } \
@@ -63,8 +63,8 @@ INPUTS_place     = $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl flow/sc
 INPUTS_cts       = $(RESULTS)/3_place.odb $(SDC_FILE) flow/cts_repair.tcl flow/clock_balance.tcl
 INPUTS_grt       = $(RESULTS)/4_cts.odb flow/global_route.tcl
 INPUTS_route     = $(RESULTS)/5_1_grt.odb
-INPUTS_final     = $(RESULTS)/5_route.odb
-INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl
+INPUTS_final     = $(RESULTS)/5_route.odb flow/final_report.tcl
+INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl flow/final_report.tcl
 INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -162,8 +162,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	$(call source_sdc_tree,../eco/6_final.sdc)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  ROUTED_ODB=$(RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
@@ -218,6 +217,10 @@ image: $(STAMPS)/place.done
 	DESIGN_ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/build/$(DESIGN)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
 
+image-routed: $(STAMPS)/eco.done
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/routed_image.tcl
+
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
@@ -225,7 +228,3 @@ image: $(STAMPS)/place.done
 .PHONY: ci test
 ci test:
 	bash scripts/ci.sh
-
-image-routed: $(STAMPS)/eco.done
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/routed_image.tcl

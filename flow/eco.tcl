@@ -41,9 +41,28 @@ proc eco_report { label figures } {
   }
 }
 
-extract_routed 7_eco_before
+# The routed wires are taken from the final report's SPEF, because
+# extraction in this session would drop the router's patches and leave
+# wires that the router then refuses (DRT-1010).
+read_spef $::env(RESULTS_DIR)/../base/6_final.spef
 set before [eco_figures before]
 eco_report "Routed" $before
+
+# ----------------------------------------------------------------------------
+# Cells named like a net
+# ----------------------------------------------------------------------------
+
+# Netlist readers reject a cell that shares its name with a wire, as the scan
+# enable buffers of databases stitched before the names were split did.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$block findNet $name] ne "NULL" } {
+    $inst rename "${name}_buffer"
+    incr renamed
+  }
+}
+utl::info FLW 953 "$renamed cells renamed apart from their nets"
 
 # ----------------------------------------------------------------------------
 # Nothing to repair
@@ -54,7 +73,7 @@ eco_report "Routed" $before
 dict with before {
   set clean [expr { $setup >= 0 && $hold >= 0 && $slew == 0 && $capacity == 0 && $fanout == 0 }]
 }
-if { $clean } {
+if { $clean && $renamed == 0 } {
   utl::info FLW 951 "No violations, the routed database is kept unchanged"
   file copy -force $::env(RESULTS_DIR)/../base/6_final.odb $::env(RESULTS_DIR)/6_final.odb
   file copy -force $::env(RESULTS_DIR)/../base/6_final.def $::env(RESULTS_DIR)/6_final.def
@@ -162,6 +181,7 @@ global_connect
 
 # Written ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/6_final.odb
+source [file join [file dirname [info script]] final_report.tcl]
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def

@@ -4,8 +4,6 @@
 
 read_db $::env(DESIGN_ODB)
 
-# Supply nets and fill are hidden, so that signal routing shows over the
-# cells and macros.
-save_image -width 1600 \
-  -display_option {{Nets/Power false} {Nets/Ground false} {Instances/Physical/Fill cell false}} \
-  $::env(IMAGE)
+# A batch session takes one display option for the picture, so the fill
+# cells, which hide the routing under them, are the one left out.
+save_image -width 1600 -display_option {{Instances/Physical/Fill cell} false} $::env(IMAGE)

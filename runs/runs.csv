@@ -8,3 +8,4 @@ place_scan,2026-12-22,working tree (scan enable tree in scan_stitch.tcl),detaile
 cts_grt_repair,2026-12-22,working tree (CTS_BUF_DISTANCE 100; cluster 8 / 60 um),global route repair,0.097,0.00,0.033,0,,1117527,"values after the tree's repair; 3,775 hold buffers (2.5%); clk skew 0.56 ns slow; hold repair after global route at 15 s an endpoint, run stopped"
 route_fill_first,2026-12-22,working tree (fill placed before detailed route),detailed route,-0.20,-1.36,,0,0,,"values at global route without its repair; router converged to 0 violations in 20 min, then post-route antenna repair found 9 and could not place diodes between the fill cells (DPL-0036); database lost"
 route_final_base,2026-12-23,be251ab,final (GDS),0.287,0.00,-0.288,0,0,1118460,"ORFS final report, routed parasitics; setup at slow, hold worst over corners (hold TNS -8.70 ns); 65,925 standard cells; 172 antenna diodes; no router or antenna violation; ECO stage to repair hold"
+eco_extract_first,2026-12-23,working tree (extraction in the repair session),repair detailed route,0.287,0.00,-0.288,0,,,"28 repair and 632 hold buffers placed, 1,014 nets rerouted globally; detailed route stopped on non-orthogonal wires left by extraction (DRT-1010)"
