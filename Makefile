@@ -228,3 +228,13 @@ image-routed: $(STAMPS)/eco.done
 .PHONY: ci test
 ci test:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off inputs
+# ----------------------------------------------------------------------------
+
+# feed points of the static IR-drop check, at the chip's strap crossings
+.PHONY: power-sources
+power-sources: $(STAMPS)/eco.done
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl

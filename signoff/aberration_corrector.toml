@@ -2,14 +2,14 @@
 # aberration_corrector.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/aberration_corrector.limits.toml"
+include = ["signoff/aberration_corrector.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aberration_corrector/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/aberration_corrector/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/aberration_corrector/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/aberration_corrector/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/aberration_corrector/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
