@@ -10,3 +10,4 @@ route_fill_first,2026-12-22,working tree (fill placed before detailed route),det
 route_final_base,2026-12-23,be251ab,final (GDS),0.287,0.00,-0.288,0,0,1118460,"ORFS final report, routed parasitics; setup at slow, hold worst over corners (hold TNS -8.70 ns); 65,925 standard cells; 172 antenna diodes; no router or antenna violation; ECO stage to repair hold"
 eco_extract_first,2026-12-23,working tree (extraction in the repair session),repair detailed route,0.287,0.00,-0.288,0,,,"28 repair and 632 hold buffers placed, 1,014 nets rerouted globally; detailed route stopped on non-orthogonal wires left by extraction (DRT-1010)"
 signoff_full1,2026-12-23,be251ab (route_final_base),whole sign-off run,-0.039,,-0.283,0,0 (router),1118455,"lvs, routing, antenna, grid, macros, placement, sdc pass; slack, electrical, clocks, parasitics fail; netlist checks stopped on a cell named like a wire; drc still running at the time of the record"
+eco_rename_repair,2026-12-23,b0142af,ECO detailed route and GDS,0.309,0.00,0.035,0,0 (router),,"1,170 cells renamed apart from their nets; 28 repair and 632 hold buffers; 5 antenna violations fixed with 23 diodes; 40 slew, 45 capacitance and 2 fanout pins still over in the flow view"

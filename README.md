@@ -23,19 +23,21 @@ pulser controller.
 The block is **not signed off**. The RTL, model and testbench pass, and the
 design is placed, scan-stitched, clock-tree built, routed with no overflow, no
 router violation and no antenna violation, filled and streamed to GDS at full
-size on the L floorplan (run route_final_base). The routed database still
-misses hold by 0.288 ns (TNS -8.70 ns), which the scripted ECO stage on the
-routed database is to repair. A whole sign-off run on that database was
-started and has not finished. Each figure below names the run that made it;
+size on the L floorplan (run route_final_base). The scripted ECO stage on the
+routed database then repaired hold and most slew and capacitance misses (run
+eco_rename_repair). The first whole sign-off run, on the database before the
+ECO stage, passed LVS, routing, antennas, grid, macros and placement and
+listed the misses in runs/signoff_full1.rst. A second whole run on the ECO
+database was started. Each figure below names the run that made it;
 `runs/runs.csv` gives the commit or state of every run.
 
 The targets and the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | +0.287 ns setup worst slack after routing, flow's extraction | route_final_base |
+| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | -0.039 ns (1 endpoint) at sign-off before the ECO stage; +0.309 ns in the flow after it | signoff_full1, eco_rename_repair |
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
-| Hold, every corner | >= 0 | -0.288 ns (TNS -8.70 ns) after routing, before the ECO stage | route_final_base |
+| Hold, every corner | >= 0 | -0.283 ns at sign-off before the ECO stage; +0.035 ns in the flow after it | signoff_full1, eco_rename_repair |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
 | Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 26 s of simulation | signoff survivors |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
@@ -47,7 +49,9 @@ The targets and the measured results are given in the following table.
 | Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk | place_scan |
 | Routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations | route_final_base |
 | Standard cells after routing | | 65,925 (1,118,460 um2) | route_final_base |
-| DRC, LVS, IR drop | clean, 3% | not run yet (sign-off run started) | |
+| LVS | clean | 11 of 11 items pass | signoff_full1 |
+| Slew, capacitance, fanout | Liberty limits | 113 / 69 / 1 pins over before the ECO stage; 40 / 45 / 2 in the flow after it | signoff_full1, eco_rename_repair |
+| DRC, IR drop | clean, 3% | not finished (the DRC of signoff_full1 was stopped for the second run) | |
 
 The run names refer to `runs/runs.csv` and the records beside it. signoff
 function3 is `signoff run signoff/aberration_corrector.toml --only
@@ -73,9 +77,11 @@ Closed:
 
 Open:
 
-- Hold repair by the ECO stage on the routed database, then a whole `signoff`
-  run in both modes, the own scripts on the final netlist and database, the
-  IR-drop feed points (`[power] sources`) and the RTL freeze.
+- The remaining slew, capacitance and fanout misses, the clock pin slew at
+  one register, DRC and IR drop, and the netlist checks on the renamed
+  netlist, all to be judged by the second whole sign-off run; the own scripts
+  on the final netlist and database; the RTL freeze and the outline derived
+  from it.
 - The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
   2,570 x 1,285 um, because the cells take 1.5 times the planned area. The notch
   grows with it and must be agreed with the chip.
