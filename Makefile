@@ -238,3 +238,16 @@ ci test:
 power-sources: $(STAMPS)/eco.done
 	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
+
+# own checks on the final netlist and database
+.PHONY: own-checks signoff
+own-checks: $(STAMPS)/eco.done
+	$(PYTHON_EXE) scripts/check_cell_list.py $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SKEW_LIMIT_NS=1.0 $(OPENROAD) scripts/clock_report.tcl
+	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(ECO_RESULTS)/6_final.v
+	$(PYTHON_EXE) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v
+
+# whole sign-off from a clean checkout: every stage, the ECO, the own checks
+signoff: power-sources own-checks
+	signoff run signoff/$(DESIGN).toml -j 12
