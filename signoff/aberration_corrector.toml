@@ -52,3 +52,42 @@ what   = "unread_input"
 names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
           "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register field lies above bit 15, so the upper half of the APB write data is read by nothing"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronizers in shift, so the resets act directly as the test expects"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["crossing.config_acknowledge", "crossing.config_request", "crossing.status_acknowledge", "crossing.status_request"]
+reason = "toggle request and acknowledge of the configuration and status handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["core_reset.first_stage"]
+reason = "core reset, sampled as data by its two-stage synchronizer so that it asserts and releases on clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["apb_reset.first_stage"]
+reason = "APB reset, sampled as data by its two-stage synchronizer so that it asserts and releases on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["crossing.config_hold_*"]
+reason = "held configuration bus, loaded only at a transfer start and captured after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["crossing.status_hold_*"]
+reason = "held status bus, loaded only at a transfer start and captured after the synchronized request toggle"
