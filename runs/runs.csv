@@ -11,3 +11,6 @@ route_final_base,2026-12-23,be251ab,final (GDS),0.287,0.00,-0.288,0,0,1118460,"O
 eco_extract_first,2026-12-23,working tree (extraction in the repair session),repair detailed route,0.287,0.00,-0.288,0,,,"28 repair and 632 hold buffers placed, 1,014 nets rerouted globally; detailed route stopped on non-orthogonal wires left by extraction (DRT-1010)"
 signoff_full1,2026-12-23,be251ab (route_final_base),whole sign-off run,-0.039,,-0.283,0,0 (router),1118455,"lvs, routing, antenna, grid, macros, placement, sdc pass; slack, electrical, clocks, parasitics fail; netlist checks stopped on a cell named like a wire; drc still running at the time of the record"
 eco_rename_repair,2026-12-23,b0142af,ECO detailed route and GDS,0.309,0.00,0.035,0,0 (router),,"1,170 cells renamed apart from their nets; 28 repair and 632 hold buffers; 5 antenna violations fixed with 23 diodes; 40 slew, 45 capacitance and 2 fanout pins still over in the flow view"
+own_checks_eco,2026-12-23,2562a89 (ECO database of eco_rename_repair),own checks,,,,,,,"cell list 0 withdrawn of 177,275 DEF instances; hold buffers 2.87%; clk skew 0.564 ns slow, 0.500 fast (placement-estimated parasitics); four-state 0 unknowns; scan 16 chains, 7,818 of 7,818 flops"
+signoff_full2,2026-12-23,c30f115 (ECO database of eco_rename_repair),whole sign-off run,-0.017,,-0.019 (shift),0,0 (router),,"pass: lvs, routing, antenna, grid, macros, placement, parasitics, power, ir (0.28% VDD, 0.16% VSS), equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions; fail: slack (1 setup, 1 shift hold endpoint), electrical (84 slew, 66 capacitance pins), clocks (one pin 492 ps); structure and crossings failed for missing entries, passed in crossings1"
+crossings1,2026-12-23,dd9ea6f,crossings and structure,,,,,,,"10 of 10 and 7 of 7 items with the crossing entries and the unread-input allowance"

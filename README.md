@@ -20,44 +20,53 @@ pulser controller.
 
 ## Status
 
-The block is **not signed off**. The RTL, model and testbench pass, and the
-design is placed, scan-stitched, clock-tree built, routed with no overflow, no
-router violation and no antenna violation, filled and streamed to GDS at full
-size on the L floorplan (run route_final_base). The scripted ECO stage on the
-routed database then repaired hold and most slew and capacitance misses (run
-eco_rename_repair). The first whole sign-off run, on the database before the
-ECO stage, passed LVS, routing, antennas, grid, macros and placement and
-listed the misses in runs/signoff_full1.rst. A second whole run on the ECO
-database was started. Each figure below names the run that made it;
-`runs/runs.csv` gives the commit or state of every run.
+The block is **not signed off**. The design is placed, scan-stitched,
+clock-tree built, routed, filled and streamed to GDS at full size on the L
+floorplan, and a scripted ECO stage on the routed database repairs hold, slew
+and capacitance (run eco_rename_repair). The whole sign-off run on that
+database (signoff_full2, commit c30f115 with the ECO database of run
+eco_rename_repair) passed LVS, routing, antennas, grid, macros, placement,
+parasitics, power, static IR drop, equivalence, the RTL comparison, gate-level
+simulation, bench, coverage and mutants. It misses setup by 0.017 ns at one
+endpoint, hold in shift by 0.019 ns at one endpoint, slew and capacitance on
+long bank nets, and the slew at one register's clock pin. The crossings and
+structure items that it also failed passed in run crossings1 once their
+entries were written. The misses stand in `signoff/pending` with their
+figures. Each figure below names the run that made it; `runs/runs.csv` gives
+the commit or state of every run.
 
 The targets and the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV, uncertainty | 8.695 ns, slack >= 0 | -0.039 ns (1 endpoint) at sign-off before the ECO stage; +0.309 ns in the flow after it | signoff_full1, eco_rename_repair |
+| Core clock, slow corner, OCV, uncertainty | 8.695 ns, setup slack >= 0 | -0.017 ns (1 of 16,290 endpoints) | signoff_full2 |
+| Hold, every mode and corner | >= 0 | 0 misses in func; -0.019 ns (1 endpoint, rst_n port) in shift at fast | signoff_full2 |
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
-| Hold, every corner | >= 0 | -0.283 ns at sign-off before the ECO stage; +0.035 ns in the flow after it | signoff_full1, eco_rename_repair |
-| Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff function3 |
-| Bench runs on the RTL | 12 of 12 | 12 of 12 pass, 26 s of simulation | signoff survivors |
+| Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff_full2 |
+| Bench on the RTL, gate-level simulation | pass | 12 of 12 runs; 24 of 24 gate-level items (synthesized and final netlists) | signoff_full2 |
 | Coverage of lines and branches | >= 90% | 99.4% and 98.8% | signoff function3 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff survivors |
-| Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 58,700 placed | synth_m4, place_density_050 |
+| Equivalence and RTL comparison | proved | 6 of 6 and 6 of 6 items | signoff_full2 |
+| Static IR drop | <= 3% per rail | 0.28% VDD, 0.16% VSS, fed at the chip's strap crossings | signoff_full2 |
+| LVS | clean | 11 of 11 items | signoff_full2 |
+| Routing and antennas | no violation | 6 of 6 and 1 of 1 items | signoff_full2 |
+| Slew, capacitance, fanout | Liberty limits | 84 slew and 66 capacitance pins over at slow, fanout clean | signoff_full2 |
+| Clock pin slew at typical | <= 150 ps | 492 ps at one register, the other 7,817 within | signoff_full2 |
+| DRC | no marker | not finished when these figures were taken | signoff_full2 |
+| Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 65,925 routed | synth_m4, route_final_base |
 | Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
-| Cell list in the netlist | no withdrawn cell | 0 withdrawn in 53,889 instances of `1_synth.v` | synth_m4 |
-| Hold buffers | < 8% of cell area | 2.5% (3,775 buffers) after the tree's repair | cts_grt_repair |
-| Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk | place_scan |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna violations | route_final_base |
-| Standard cells after routing | | 65,925 (1,118,460 um2) | route_final_base |
-| LVS | clean | 11 of 11 items pass | signoff_full1 |
-| Slew, capacitance, fanout | Liberty limits | 113 / 69 / 1 pins over before the ECO stage; 40 / 45 / 2 in the flow after it | signoff_full1, eco_rename_repair |
-| DRC, IR drop | clean, 3% | not finished (the DRC of signoff_full1 was stopped for the second run) | |
+| Hold buffers | < 8% of cell area | 2.87% (4,407 buffers) | own_checks_eco |
+| Clock skew, clk, slow | no limit set | 0.564 ns over 7,687 registers and 9 SRAM pins, placement-estimated parasitics | own_checks_eco |
+| Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk, all shifted through | own_checks_eco |
+| Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn in 177,275 DEF instances, fillers included | own_checks_eco |
+| Four-state reset simulation, final netlist | no unknown control output | 0 unknowns over 462 clk and 200 pclk edges | own_checks_eco |
 
-The run names refer to `runs/runs.csv` and the records beside it. signoff
-function3 is `signoff run signoff/aberration_corrector.toml --only
-lock,design,bench,coverage,mutants` on the RTL and bench of commit daa42d6,
-and signoff survivors is `--only bench,mutants` on the bench of commit
-863b0a6, which adds the tests for the survivors.
+The run names refer to `runs/runs.csv` and the records beside it.
+signoff_full2 is `signoff run signoff/aberration_corrector.toml` whole.
+signoff function3 and signoff survivors are `--only` runs of the function
+checks on the RTL of commits daa42d6 and 863b0a6. own_checks_eco is `make
+own-checks` on the ECO database. The clock skew has no limit in the
+specification, and the script was run with a bound of 1.0 ns.
 
 ## Closed and open
 
@@ -71,17 +80,25 @@ Closed:
 - Constraints for the `func` and `shift` modes and the flow SDC, passing
   `signoff run --early` (sdc, constrained, exceptions).
 - Cell-list filter and netlist check, with `sg13g2_mux4_1` withdrawn.
-- Flow through placement on the polygon L die, scripted macro and pin
-  placement, own power grid, scan replacement and stitching, clock tree and
-  global routing.
+- Flow from synthesis to GDS on the polygon L die: scripted macro and pin
+  placement, own power grid, scan replacement and stitching by placement,
+  clock tree with balanced SRAM clock pins, routing with antenna repair, fill,
+  and an ECO stage on the routed database; `make signoff` rebuilds it all and
+  runs the sign-off and the own checks.
+- Own checks on the final netlist and database (four-state reset simulation,
+  scan shift through every chain, hold-buffer share, clock skew and
+  insertion, cell list), each seen to fail on a bad input.
 
 Open:
 
-- The remaining slew, capacitance and fanout misses, the clock pin slew at
-  one register, DRC and IR drop, and the netlist checks on the renamed
-  netlist, all to be judged by the second whole sign-off run; the own scripts
-  on the final netlist and database; the RTL freeze and the outline derived
-  from it.
+- The misses in `signoff/pending`: one setup endpoint (-0.017 ns), one shift
+  hold endpoint at the rst_n port (-0.019 ns), slew and capacitance on the long
+  bank address and write nets, one clock pin's slew. DRC had not finished.
+- `runs/signoff.csv` is not recorded yet, so the record check has nothing to
+  compare against.
+- The RTL freeze and the outline derived from the frozen netlist, the hand-off
+  views (`make views` has not run), the chip-level test floorplan with a macro
+  in the notch (review finding 12).
 - The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
   2,570 x 1,285 um, because the cells take 1.5 times the planned area. The notch
   grows with it and must be agreed with the chip.
