@@ -23,8 +23,8 @@ No.  Failing case                           Severity Fix                        
      lanes shift by round(p): a channel at           applied whole-sample shift             gain 256 converge after the second iteration
      +2.4 never converges                                                                   (STATUS[3:0] = 1010), packets compared with the
                                                                                             model
-2    Guard words never written, last pass   high     Every reform writes all 160 words;     ``test=edges``: channels at +16, -16 and +15.5     passed (RTL bench),
-     reads past them                                 last pass starts at lag 17 - M         samples, packets compared with the model. Gate     gate simulation open
+2    Guard words never written, last pass   high     Every reform writes all 160 words;     ``test=edges``: channels at +16, -16 and +15.5     passed (RTL bench,
+     reads past them                                 last pass starts at lag 17 - M         samples, packets compared with the model. Gate     gate simulation)
                                                                                             simulation from random and all-ones memory
                                                                                             contents
 3    Reset of one domain leaves the other   high     Either reset's end forces one transfer ``test=reset_core``: rst_n at its minimum length   passed (RTL bench)
@@ -35,7 +35,7 @@ No.  Failing case                           Severity Fix                        
 4    APB transfer in the first cycle after  high     Slave answers an access phase with no  ``test=reset_apb``: a write in the first pclk      passed (RTL bench)
      presetn hangs                                   response pending, one wait state       cycle after presetn, reads and writes with presetn
                                                                                             at four offsets around them, with a watchdog
-5    SRAM array supply not reached          high     Metal5 straps across every macro's     CI flow to global placement (unconnected supply    open
+5    SRAM array supply not reached          high     Metal5 straps across every macro's     CI flow to global placement (unconnected supply    passed (grid, lvs)
                                                      height                                 check), layout checks
 6    Next segment's reform overwrites the   medium   First reform waits for the previous    ``test=backpressure``: out_ready low for 3,000     passed (RTL bench)
      packet still draining                           out_last                               cycles after the first result beat, the next
@@ -52,9 +52,9 @@ No.  Failing case                           Severity Fix                        
                                                                                             ``test=reset_both``: rst_n over a configuration
                                                                                             transfer, each reset over a status transfer with
                                                                                             STATUS polled
-9    Scan enable never timed                medium   In shift only scan_mode is held        Timing in shift mode, with paths from scan_en      open
+9    Scan enable never timed                medium   In shift only scan_mode is held        Timing in shift mode, with paths from scan_en      passed (shift timing)
                                                                                             reported
-10   Clock and reset pins under the beamsum medium   clk and rst_n east of the SRAM; no pin CI floorplan check                                 open
+10   Clock and reset pins under the beamsum medium   clk and rst_n east of the SRAM; no pin CI floorplan check                                 passed (CI check)
      SRAM                                            in a macro's span and halo             (``scripts/check_floorplan.tcl``)
 11   Sizing rule could choose 3 MACs        medium   Parameter chosen between 4 and 6       Synthesis count at 4, 5 and 6 (Aberration          passed (RTL bench)
                                                                                             corrector: design specification, section 12).
