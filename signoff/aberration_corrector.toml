@@ -91,3 +91,13 @@ reason = "held configuration bus, loaded only at a transfer start and captured a
 scheme = "qualified"
 from   = ["crossing.status_hold_*"]
 reason = "held status bus, loaded only at a transfer start and captured after the synchronized request toggle"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules ran for over 25 minutes on one core each on this die and a
+# release leaves them out above 10,000 cells, so working runs take the main
+# deck alone.
+[decks]
+extra_rules = false
