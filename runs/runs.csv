@@ -14,3 +14,4 @@ eco_rename_repair,2026-12-23,b0142af,ECO detailed route and GDS,0.309,0.00,0.035
 own_checks_eco,2026-12-23,2562a89 (ECO database of eco_rename_repair),own checks,,,,,,,"cell list 0 withdrawn of 177,275 DEF instances; hold buffers 2.87%; clk skew 0.564 ns slow, 0.500 fast (placement-estimated parasitics); four-state 0 unknowns; scan 16 chains, 7,818 of 7,818 flops"
 signoff_full2,2026-12-23,c30f115 (ECO database of eco_rename_repair),whole sign-off run,-0.017,,-0.019 (shift),0,0 (router),,"pass: lvs, routing, antenna, grid, macros, placement, parasitics, power, ir (0.28% VDD, 0.16% VSS), equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions; fail: slack (1 setup, 1 shift hold endpoint), electrical (84 slew, 66 capacitance pins), clocks (one pin 492 ps); structure and crossings failed for missing entries, passed in crossings1"
 crossings1,2026-12-23,dd9ea6f,crossings and structure,,,,,,,"10 of 10 and 7 of 7 items with the crossing entries and the unread-input allowance"
+drc1,2026-12-23,e9556ce (GDS of eco_rename_repair),drc,,,,,0,,"main deck of the kit, 3 of 3 items, 1,045 s; extra rules not run (LU.a, the one extra deck that finished in signoff_full2, found nothing)"

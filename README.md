@@ -29,7 +29,8 @@ eco_rename_repair) passed LVS, routing, antennas, grid, macros, placement,
 parasitics, power, static IR drop, equivalence, the RTL comparison, gate-level
 simulation, bench, coverage and mutants. It misses setup by 0.017 ns at one
 endpoint, hold in shift by 0.019 ns at one endpoint, slew and capacitance on
-long bank nets, and the slew at one register's clock pin. The crossings and
+long bank nets, and the slew at one register's clock pin. DRC, ended in that run
+before it finished, passed on the same GDS in run drc1. The crossings and
 structure items that it also failed passed in run crossings1 once their
 entries were written. The misses stand in `signoff/pending` with their
 figures. Each figure below names the run that made it; `runs/runs.csv` gives
@@ -52,7 +53,7 @@ The targets and the measured results are given in the following table.
 | Routing and antennas | no violation | 6 of 6 and 1 of 1 items | signoff_full2 |
 | Slew, capacitance, fanout | Liberty limits | 84 slew and 66 capacitance pins over at slow, fanout clean | signoff_full2 |
 | Clock pin slew at typical | <= 150 ps | 492 ps at one register, the other 7,817 within | signoff_full2 |
-| DRC | no marker | not finished when these figures were taken | signoff_full2 |
+| DRC | no marker | main deck clean (3 of 3 items); extra rules not run, as at a release of this size | drc1 |
 | Standard cells | planned 31,000, ceiling 62,000 | 53,889 at synthesis, 65,925 routed | synth_m4, route_final_base |
 | Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.3% placed | place_density_050 |
 | Hold buffers | < 8% of cell area | 2.87% (4,407 buffers) | own_checks_eco |
@@ -93,7 +94,7 @@ Open:
 
 - The misses in `signoff/pending`: one setup endpoint (-0.017 ns), one shift
   hold endpoint at the rst_n port (-0.019 ns), slew and capacitance on the long
-  bank address and write nets, one clock pin's slew. DRC had not finished.
+  bank address and write nets, one clock pin's slew.
 - `runs/signoff.csv` is not recorded yet, so the record check has nothing to
   compare against.
 - The RTL freeze and the outline derived from the frozen netlist, the hand-off
