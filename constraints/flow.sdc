@@ -17,3 +17,14 @@ unset_case_analysis [get_ports scan_en]
 # therefore bounded here and only timed in shift, where both clocks run at
 # 40 ns. Hold stays checked on these paths.
 set_max_delay $clk_period -from [get_ports scan_en] -to [all_registers -clock pclk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# func.sdc leaves hold from the resets unchecked, while shift.sdc checks it
+# from a zero input delay, since scan_mode takes the resets straight to the
+# registers. The flow takes the shift view, so that hold repair covers the
+# synchronizers' first stages too (run signoff_full2: -0.019 ns in shift at
+# core_reset's first stage, which the flow had not timed).
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]

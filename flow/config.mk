@@ -91,6 +91,13 @@ export POST_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 # (flow/macro_placement.tcl, in place of the stock macro placer) and the checks
 export SRAM_HALO               = 30
 
+# routing channel between banks 2 and 3 in um (188 sites), the one bank row
+# that stands between two placement areas, the corner block and the west
+# leg's courtyard. Without it every net between them went round the row's
+# east end: 1.2 to 1.4 mm of Metal5 on nets 0.3 to 0.5 mm apart, the slew
+# and capacitance misses of run signoff_full2.
+export BANK_CHANNEL            = 90.24
+
 # Metal1 rails, Metal5 over the SRAMs and TopMetal1 straps, no TopMetal2
 export PDN_TCL                 = $(PROJECT_ROOT)/flow/pdn.tcl
 
@@ -144,6 +151,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # about 15 s an endpoint here, so hold misses that routing opens are left to
 # the repair stage on the routed database (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# slew and capacitance repair on the global routes, which show the detours
+# round the SRAM rows that placement does not see
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route

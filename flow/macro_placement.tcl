@@ -11,6 +11,7 @@ read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
 set block [ord::get_db_block]
 set core  [l_outline [polygon_points [$block getCoreAreaPolygon]]]
 set halo  $::env(SRAM_HALO)
+set channel $::env(BANK_CHANNEL)
 
 # ----------------------------------------------------------------------------
 # Macros by master and bank index
@@ -47,7 +48,8 @@ if { [lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || [llength $beams
 
 # Pins of an R0 macro face south and those of an MX macro face north, so that
 # every pin edge faces a courtyard of its leg. Each macro is flush with the
-# core edge that it sits on.
+# core edge that it sits on. Banks 2 and 3 stand a routing channel apart,
+# since their row divides the corner block from the west leg's courtyard.
 set width  [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getWidth]]
 set height [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getHeight]]
 
@@ -63,7 +65,7 @@ dict with core {
     [dict get $banks 0]     $west_x                   $north_y   R0 \
     [dict get $banks 1]     [expr {$west_x + $width}] $north_y   R0 \
     [dict get $banks 2]     $west_x                   $notch_y   MX \
-    [dict get $banks 3]     [expr {$west_x + $width}] $notch_y   MX \
+    [dict get $banks 3]     [expr {$west_x + $width + $channel}] $notch_y   MX \
     [dict get $banks 4]     $east_x                   $under_y   R0 \
     [dict get $banks 5]     [expr {$east_x + $width}] $under_y   R0 \
     [dict get $banks 6]     $east_x                   $bottom    MX \
