@@ -65,7 +65,8 @@ INPUTS_grt       = $(RESULTS)/4_cts.odb flow/global_route.tcl flow/route_repair.
 INPUTS_route     = $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(RESULTS)/5_route.odb flow/final_report.tcl
 INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl flow/final_report.tcl
-INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl
+INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
+                   constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -170,18 +171,37 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS = $(CURDIR)/build/views
+# The database and settings can be named on the command line, so that views
+# can be written from a copy while the flow rewrites its results.
+VIEWS      ?= $(CURDIR)/build/views
+VIEWS_ODB  ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_VARS ?= $(OBJECTS)/vars.tcl
+
+.PHONY: write-views notch-test
 
 $(STAMPS)/views.done: $(STAMPS)/views.sum
-	mkdir -p $(VIEWS)
 	$(ORFS) vars
-	for corner in slow typ fast; do \
-	  DESIGN_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
-	    FLOW_VARS=$(OBJECTS)/vars.tcl CONSTRAINTS_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/views.tcl | tee $(VIEWS)/$$corner.log; \
-	done
+	$(MAKE) --no-print-directory write-views
 	cp $(RESULTS)/1_synth.v $(VIEWS)/$(DESIGN)_synth.v
 	touch $@
+
+# One session a corner, because with several corners loaded the fast model
+# takes the slow clock-to-output. The typ session also writes the netlist,
+# the SDC and the abstract.
+write-views:
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	    FLOW_VARS=$(VIEWS_VARS) CONSTRAINTS_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$$corner.log; \
+	done
+
+# abstract in a test floorplan with a macro in the notch, then three bad inputs
+NOTCH_WORK ?= $(CURDIR)/build/notch
+
+notch-test: views
+	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  bash tests/notch/run_notch.sh $(VIEWS)/$(DESIGN).lef $(NOTCH_WORK)
 
 # ----------------------------------------------------------------------------
 # CI
@@ -244,10 +264,12 @@ power-sources: $(STAMPS)/eco.done
 own-checks: $(STAMPS)/eco.done
 	$(PYTHON_EXE) scripts/check_cell_list.py $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def
 	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SKEW_LIMIT_NS=1.0 $(OPENROAD) scripts/clock_report.tcl
+	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SKEW_LIMIT_NS=1.0 \
+	  SPEF_SLOW=$(ECO_RESULTS)/7_eco_after.spef SPEF_FAST=$(ECO_RESULTS)/7_eco_after.spef \
+	  $(OPENROAD) scripts/clock_report.tcl
 	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(ECO_RESULTS)/6_final.v
 	$(PYTHON_EXE) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v
 
 # whole sign-off from a clean checkout: every stage, the ECO, the own checks
 signoff: power-sources own-checks
-	signoff run signoff/$(DESIGN).toml -j 12
+	signoff run signoff/$(DESIGN).toml -j 12 --record

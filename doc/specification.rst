@@ -423,7 +423,12 @@ South leg    x 1,433 to 2,854, y 0 to  Banks 4 to 7 in two rows at the east end 
 ============ ========================= ====================================================
 
 The macro positions are given in the following table. Each macro is flush
-with the core edge that it sits on and has a 30 um placement keep-out.
+with the core edge that it sits on and has a 30 um placement keep-out. Banks 2
+and 3 stand 90.24 um apart. Their row divides the corner block from the west
+leg's courtyard, and a signal crosses a macro only on Metal5, so without the
+channel every net between the two areas went round the row's east end. In run
+signoff_full2 such nets, 0.3 to 0.5 mm apart, were routed 1.6 to 2.0 mm long,
+and they held most of that run's slew and capacitance misses.
 
 =========== ======== ======== =========== =========
 Macro       x (um)   y (um)   Orientation Pin edge
@@ -431,7 +436,7 @@ Macro       x (um)   y (um)   Orientation Pin edge
 Bank 0      5.76     1,237.50 R0          south
 Bank 1      422.40   1,237.50 R0          south
 Bank 2      5.76     718.20   MX          north
-Bank 3      422.40   718.20   MX          north
+Bank 3      512.64   718.20   MX          north
 Bank 4      2,015.04 526.86   R0          south
 Bank 5      2,431.68 526.86   R0          south
 Bank 6      2,015.04 7.56     MX          north
@@ -551,6 +556,10 @@ together.
 
 The profile unit is three times its estimate because its 1,024 storage bits
 are flip-flops with load enables.
+
+The RTL is frozen at commit 494f2ad. Later RTL changes need a reason from a
+report, a review finding or a failing test. The outline of section 7 is
+derived from the flow's netlist of that RTL.
 
 The synthesis of the flow keeps the unit boundaries, and its netlist is the
 one that sign-off holds to the specification's cell limit. Its figures are

@@ -78,6 +78,7 @@ if { $clean && $renamed == 0 } {
   file copy -force $::env(RESULTS_DIR)/../base/6_final.odb $::env(RESULTS_DIR)/6_final.odb
   file copy -force $::env(RESULTS_DIR)/../base/6_final.def $::env(RESULTS_DIR)/6_final.def
   file copy -force $::env(RESULTS_DIR)/../base/6_final.v   $::env(RESULTS_DIR)/6_final.v
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.spef $::env(RESULTS_DIR)/7_eco_after.spef
   exit
 }
 
@@ -112,9 +113,79 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper -setup
+
+# The margins cover the sign-off's slow corner, whose extraction gives about
+# 11% more capacitance than the flow's rules.
+set eco_margin 20
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin -verbose
+repair_timing_helper -setup -setup_margin 0.05
 repair_timing_helper -hold
+
+# ----------------------------------------------------------------------------
+# Drivers of long routed nets
+# ----------------------------------------------------------------------------
+
+# repair_design buffers along the straight line between the pins, so a net
+# that the router took round an SRAM row keeps its miss. Each net still over
+# a limit (or within the margin of the design-wide slew limit) gets a strong
+# buffer at its driver, which then drives only the stub to it.
+
+# default max_transition of the slow Liberty, set back after the report
+set liberty_slew 2.5074
+set_max_transition [expr { (1.0 - $eco_margin / 100.0) * $liberty_slew }] [current_design]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/7_eco_drivers.rpt
+
+proc eco_pin { name } {
+  set pattern [string map {[ \[ ] \]} $name]
+  set pin [get_pins -quiet $pattern]
+  if { $pin ne "" } {
+    return $pin
+  }
+  set port [get_ports -quiet $pattern]
+  if { $port ne "" } {
+    return $port
+  }
+  # bus pins of the SRAMs match only by name
+  set cell [get_cells -quiet [string map {[ \[ ] \]} [file dirname $name]]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if { [get_full_name $pin] eq $name } {
+      return $pin
+    }
+  }
+  utl::error FLW 955 "Pin $name of the violation report is not found"
+}
+
+set report [open $::env(REPORTS_DIR)/7_eco_drivers.rpt]
+set long_nets [dict create]
+while { [gets $report line] >= 0 } {
+  if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [eco_pin $name]]
+  if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+    continue
+  }
+  dict set long_nets [get_full_name $net] $net
+}
+close $report
+set_max_transition $liberty_slew [current_design]
+
+set driven 0
+dict for {name net} $long_nets {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if { $driver eq "" } {
+    set driver [lindex [get_ports -quiet -of_objects $net -filter "direction==input"] 0]
+    set box [[$block findBTerm [get_full_name $driver]] getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  } else {
+    set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name eco_drive -net_name eco_drive_net
+  incr driven
+}
+utl::info FLW 954 "$driven long nets buffered at their drivers"
 
 # Only new and resized cells move, so the rest of the routing stands.
 set held [list]
