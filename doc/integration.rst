@@ -30,17 +30,27 @@ database.
 View            Content
 =============== ==================================================================================
 GDS             Final layout, with the SRAM layouts merged
-LEF abstract    L-shaped abstract: outline, signal pins on Metal3 and Metal4, VDD and VSS pins on
-                TopMetal1, obstructions on Metal1 to TopMetal1 over the L only
-Liberty         Timing model of the block in the func mode at the slow and fast corners
-Netlist         Final gate-level Verilog with the scan chains
-SPEF            Parasitics extracted from the final database
+LEF abstract    L-shaped abstract: the bounding box as SIZE with OVERLAP rectangles for the two
+                legs, signal pins on Metal3 and Metal4, VDD and VSS pins on TopMetal1,
+                obstructions on Metal1 to TopMetal1 cut to the L, nothing in the notch
+Liberty         Timing model of the block in the func mode at the slow, typical and fast
+                corners, each written in a session of its own, with no driver on the inputs
+Netlist         Final gate-level Verilog with the scan chains, without fill cells
+SPEF            Parasitics extracted from the final database with the flow's extraction
+                rules, which have one process corner, so the three files are alike
 SDC             ``constraints/func.sdc`` and ``constraints/shift.sdc``, one per mode, which
-                source ``constraints/common.tcl`` and ``constraints/crossings.tcl``
+                source ``constraints/common.tcl`` and ``constraints/crossings.tcl``, and the
+                func SDC as written with the views, in which the port budgets are tied to
+                fixed register clock pins
 Cell list       ``flow/withdrawn_cells.txt``, the table of withdrawn cells,
                 ``scripts/apply_cell_list.py``, which writes kit views without them, and
                 ``scripts/check_cell_list.py``, which fails on any withdrawn instance in a netlist
 =============== ==================================================================================
+
+``make views`` writes these views to ``build/views/``, and ``make notch-test``
+reads the abstract into a test floorplan with a macro in the notch. The
+Liberty models carry no input driver, so the chip's own driver is counted
+once.
 
 The SDC files reference each port budget to the mean clock arrival at the
 block's registers through the ``at_mean_arrival`` procedure of the sign-off

@@ -145,7 +145,10 @@ export HOLD_SLACK_MARGIN       = 0.04
 # layer adjustments and signal layers, set where only the router reads them
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/global_route.tcl
 
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# antenna repair after the design-rule repair of flow/route_repair.tcl, in
+# place of the stock step's
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ROUTE_REPAIR_ANTENNA_ITERATIONS = 5
 
 # Repair after global routing legalised the whole block for every hold move,
 # about 15 s an endpoint here, so hold misses that routing opens are left to

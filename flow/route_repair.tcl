@@ -4,7 +4,8 @@
 
 # Sourced at the end of the global route step (POST_GLOBAL_ROUTE_TCL), whose
 # own repair is off (SKIP_INCREMENTAL_REPAIR), since its hold repair took
-# about 15 s an endpoint here. Only the design rules are repaired here.
+# about 15 s an endpoint here. Only the design rules are repaired here, and
+# the antenna repair follows them.
 #
 # Signals stay below TopMetal1, so a net can cross an SRAM only on Metal5
 # and mostly goes round the macro row. Placement sees the straight line:
@@ -25,8 +26,11 @@ proc route_repair_counts { label } {
     [sta::max_fanout_violation_count]]
 }
 
-route_repair_counts before
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
 
+route_repair_counts before
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -verbose
 
 # New buffers are legalised and only the nets that changed are routed again.
@@ -35,9 +39,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 global_connect
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The stock step's antenna repair is off (MAX_REPAIR_ANTENNAS_ITER_GRT),
+# because repair_design stops on the nets that its diodes leave to the
+# parasitics estimator (EST-0104).
+repair_antennas -iterations $::env(ROUTE_REPAIR_ANTENNA_ITERATIONS)
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 route_repair_counts after
 report_worst_slack -max -digits 3
