@@ -43,8 +43,15 @@ proc eco_report { label figures } {
 
 # The routed wires are taken from the final report's SPEF, because
 # extraction in this session would drop the router's patches and leave
-# wires that the router then refuses (DRT-1010).
-read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+# wires that the router then refuses (DRT-1010). The rules have one process
+# corner, and each corner reads it scaled as the sign-off scales it: its
+# capacitance times 1.12 at slow and 0.88 at fast.
+set project [file normalize [file join [file dirname [info script]] ..]]
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 $project/scripts/scale_spef.py $::env(RESULTS_DIR)/../base/6_final.spef \
+    $::env(RESULTS_DIR)/7_eco_$corner.spef $factor
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
+}
 set before [eco_figures before]
 eco_report "Routed" $before
 
@@ -125,14 +132,15 @@ repair_timing_helper -hold
 # Drivers of long routed nets
 # ----------------------------------------------------------------------------
 
-# repair_design buffers along the straight line between the pins, so a net
-# that the router took round an SRAM row keeps its miss. Each net still over
-# a limit (or within the margin of the design-wide slew limit) gets a strong
-# buffer at its driver, which then drives only the stub to it.
+# repair_design estimates wires along the straight line between the pins, so
+# a net that the router took round an SRAM row keeps its miss. Each net still
+# over a limit on the routed parasitics (or within 10% of the design-wide
+# slew limit) gets a strong buffer at its driver pin, which then drives only
+# the stub to it.
 
 # default max_transition of the slow Liberty, set back after the report
 set liberty_slew 2.5074
-set_max_transition [expr { (1.0 - $eco_margin / 100.0) * $liberty_slew }] [current_design]
+set_max_transition [expr { 0.9 * $liberty_slew }] [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/7_eco_drivers.rpt
 
 proc eco_pin { name } {
@@ -178,7 +186,7 @@ dict for {name net} $long_nets {
     set box [[$block findBTerm [get_full_name $driver]] getBBox]
     set location [list [$box xMin] [$box yMin]]
   } else {
-    set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
+    set location [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2]
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
