@@ -60,8 +60,10 @@ No.  Failing case                           Severity Fix                        
                                                                                             corrector: design specification, section 12).
                                                                                             ``test=workload`` prints ``FIGURE iteration_cycles
                                                                                             10236``, within 10,500
-12   Fallback outline takes the notch from  high     Blockages stop at TopMetal1; L-shaped  Hand-off LEF in a test floorplan with a macro in   open
-     the chip                                        hand-off abstract                      the notch
+12   Fallback outline takes the notch from  high     Blockages stop at TopMetal1; L-shaped  Hand-off LEF in a test floorplan with a macro in   passed (``make
+     the chip                                        hand-off abstract                      the notch (``make notch-test``); check_placement   notch-test``)
+                                                                                            compares cells with the outline only, so the
+                                                                                            macro is checked against every shape by the test
 ==== ====================================== ======== ====================================== ================================================== ======================
 
 2 Second review

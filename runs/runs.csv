@@ -15,3 +15,9 @@ own_checks_eco,2026-12-23,2562a89 (ECO database of eco_rename_repair),own checks
 signoff_full2,2026-12-23,c30f115 (ECO database of eco_rename_repair),whole sign-off run,-0.017,,-0.019 (shift),0,0 (router),,"pass: lvs, routing, antenna, grid, macros, placement, parasitics, power, ir (0.28% VDD, 0.16% VSS), equiv, rtl, gatesim, bench, coverage, mutants, sdc, constrained, exceptions; fail: slack (1 setup, 1 shift hold endpoint), electrical (84 slew, 66 capacitance pins), clocks (one pin 492 ps); structure and crossings failed for missing entries, passed in crossings1"
 crossings1,2026-12-23,dd9ea6f,crossings and structure,,,,,,,"10 of 10 and 7 of 7 items with the crossing entries and the unread-input allowance"
 drc1,2026-12-23,e9556ce (GDS of eco_rename_repair),drc,,,,,0,,"main deck of the kit, 3 of 3 items, 1,045 s; extra rules not run (LU.a, the one extra deck that finished in signoff_full2, found nothing)"
+route_channel_first,2026-12-23,eae34f6 (bank 2/3 channel),global route,,,,0,,,"global route with no overflow; the route_repair.tcl hook found 46 slew, 2 capacitance violations and stopped in repair_design (EST-0104) after the stock antenna repair; detailed route stopped by hand"
+grt_repair_trial,2026-12-23,working tree (variant exp; antenna repair after repair_design),global route repair,-0.002,-0.002,-0.158,0,,,"46 slew and 11 capacitance violations on global-route parasitics, 56 buffers in 57 nets, none left; fanout 9 are antenna diodes"
+route_channel,2026-12-23,04a4066,final (GDS),0.590,0.00,-0.189,0,0,1124770,"ORFS final report; 173 hold endpoints (TNS -4.78 ns); 4 slew, 2 capacitance, 9 fanout (antenna diodes) pins; 66,809 standard cells; detailed route 34 min"
+eco_channel,2026-12-23,798d859 (ECO stage on route_channel),ECO detailed route and GDS,0.581,0.00,0.036,0,0 (router),,"24 design-rule and 555 hold buffers, 5 long nets buffered at their drivers, 941 nets rerouted; flow view: slew 0, capacitance 0, fanout 1"
+signoff_full3,2026-12-23,04a4066 (ECO database of eco_channel),whole sign-off run,0.354,,0.021,0,0,1129103,"26 checks pass, drc and lvs included; electrical fails on 2 capacitance pins (317.6 fF against 300, 65.9 fF against 64); slack, clocks and electrical also fail on pending rows that no longer fail; ir 0.17%; clock pin slew 98.7 ps; wrote runs/signoff.csv"
+eco_scaled,2026-12-23,4c118f8 (ECO stage with corner-scaled parasitics on route_channel),ECO detailed route and GDS,0.570,0.00,0.033,0,0 (router),,"routed figures with the SPEF scaled 1.12 at slow and 0.88 at fast: setup 0.352 ns, hold -0.180 ns, 8 slew, 4 capacitance pins; 29 design-rule and 632 hold buffers, 7 long nets buffered at their drivers, 1,082 nets rerouted, 8 diodes; repaired figures with nominal extraction"
