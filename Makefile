@@ -241,6 +241,12 @@ image-routed: $(STAMPS)/eco.done
 	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/routed_image.tcl
 
+# reduced copies in doc/images, which the README and the records show
+.PHONY: doc-images
+doc-images: image image-routed
+	convert build/$(DESIGN)_placed.png -resize 800x -colors 64 doc/images/placed.png
+	convert build/$(DESIGN)_routed.png -resize 800x -colors 128 doc/images/routed.png
+
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
