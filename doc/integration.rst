@@ -227,9 +227,12 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-The block is not yet signed off. The clock tree, the chain stitching, routing
-and the hand-off views have not been run, so no timing, IR-drop or layout
-figure exists for the final database, and the insertion delays and the
-Liberty model are not yet available. The pin and strap positions above are
-those of the current floorplan. The project README gives the current figures
-and the open items.
+The block signed off in run signoff_full4 (SIGNOFF PASS, both modes, every
+corner, DRC and LVS included). The views of section 2 were written from that
+database by ``make views`` (run views_scaled), and the pin and strap positions
+above are those of the final layout. The clock insertion delay of ``clk`` at
+the registers is 2.66 to 3.18 ns at the slow corner and 1.23 to 1.48 ns at the
+fast corner, with the SRAM clock pins at 2.87 to 2.97 ns and 1.34 to 1.35 ns.
+The worst hold slack inside the block is +0.033 ns at the fast corner, so the
+chip should keep its own clock skew at the block's pins small. The project
+README gives the figures and the open items.

@@ -564,11 +564,12 @@ derived from the flow's netlist of that RTL.
 The synthesis of the flow keeps the unit boundaries, and its netlist is the
 one that sign-off holds to the specification's cell limit. Its figures are
 given in the following table. The final figure is entered from the report of
-the final flow run.
+the sign-off run of the final layout.
 
 ============================================ ======== ========================= ==========================================================================
 Run                                          Cells    Area with macros (mm2)    Source
 ============================================ ======== ========================= ==========================================================================
 ORFS synthesis at M = 4, earlier run         53,438   1.54                      hierarchical report of that run
 ORFS synthesis at M = 4, run synth_m4        53,889   1.55                      synth_units.txt of run synth_m4 (859,759 um2 of standard cells)
+Final layout, run signoff_full4              67,485   1.82                      placed cells of that run (1,129,780 um2 of standard cells), fill excluded
 ============================================ ======== ========================= ==========================================================================

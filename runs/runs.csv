@@ -21,3 +21,6 @@ route_channel,2026-12-23,04a4066,final (GDS),0.590,0.00,-0.189,0,0,1124770,"ORFS
 eco_channel,2026-12-23,798d859 (ECO stage on route_channel),ECO detailed route and GDS,0.581,0.00,0.036,0,0 (router),,"24 design-rule and 555 hold buffers, 5 long nets buffered at their drivers, 941 nets rerouted; flow view: slew 0, capacitance 0, fanout 1"
 signoff_full3,2026-12-23,04a4066 (ECO database of eco_channel),whole sign-off run,0.354,,0.021,0,0,1129103,"26 checks pass, drc and lvs included; electrical fails on 2 capacitance pins (317.6 fF against 300, 65.9 fF against 64); slack, clocks and electrical also fail on pending rows that no longer fail; ir 0.17%; clock pin slew 98.7 ps; wrote runs/signoff.csv"
 eco_scaled,2026-12-23,4c118f8 (ECO stage with corner-scaled parasitics on route_channel),ECO detailed route and GDS,0.570,0.00,0.033,0,0 (router),,"routed figures with the SPEF scaled 1.12 at slow and 0.88 at fast: setup 0.352 ns, hold -0.180 ns, 8 slew, 4 capacitance pins; 29 design-rule and 632 hold buffers, 7 long nets buffered at their drivers, 1,082 nets rerouted, 8 diodes; repaired figures with nominal extraction"
+signoff_full4,2026-12-23,4c118f8 (ECO database of eco_scaled),whole sign-off run,0.359,,0.033,0,0,1129780,"SIGNOFF PASS: 29 checks pass, drc and lvs included; clock pin slew 98.7 ps; clk skew 0.526 ns; ir 0.17% VDD, 0.14% VSS; 107.7 mW; 67,485 placed cells; wrote runs/signoff.csv; 26 min"
+own_checks_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),own checks,,,,,,,"cell list 0 withdrawn of 176,950 DEF instances; hold buffers 3.41% (5,277); clk skew 0.528 ns slow, 0.247 fast (routed parasitics); four-state 0 unknowns; scan 16 chains, 7,818 of 7,818 flops"
+views_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),hand-off views,0.638,,0.035,,,,"make views: slow, typ and fast Liberty and SPEF, LEF cut to the L with OVERLAP, netlist, SDC; worst slacks of the view sessions (flow extraction, func); make notch-test passed with its three bad inputs rejected"
