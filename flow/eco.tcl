@@ -121,8 +121,8 @@ global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The margins cover the sign-off's slow corner, whose extraction gives about
-# 11% more capacitance than the flow's rules.
+# The margins leave room for the nets that repair changes, which are timed on
+# estimates from then on.
 set eco_margin 20
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin -verbose
 repair_timing_helper -setup -setup_margin 0.05

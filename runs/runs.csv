@@ -24,3 +24,5 @@ eco_scaled,2026-12-23,4c118f8 (ECO stage with corner-scaled parasitics on route_
 signoff_full4,2026-12-23,4c118f8 (ECO database of eco_scaled),whole sign-off run,0.359,,0.033,0,0,1129780,"SIGNOFF PASS: 29 checks pass, drc and lvs included; clock pin slew 98.7 ps; clk skew 0.526 ns; ir 0.17% VDD, 0.14% VSS; 107.7 mW; 67,485 placed cells; wrote runs/signoff.csv; 26 min"
 own_checks_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),own checks,,,,,,,"cell list 0 withdrawn of 176,950 DEF instances; hold buffers 3.41% (5,277); clk skew 0.528 ns slow, 0.247 fast (routed parasitics); four-state 0 unknowns; scan 16 chains, 7,818 of 7,818 flops"
 views_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),hand-off views,0.638,,0.035,,,,"make views: slow, typ and fast Liberty and SPEF, LEF cut to the L with OVERLAP, netlist, SDC; worst slacks of the view sessions (flow extraction, func); make notch-test passed with its three bad inputs rejected"
+ci_trial_channel,2026-12-23,1349381,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 14 min 9 s (model, cell list, four-state and scan shift with bad inputs, flow through global placement with check_placed, signoff --early and check_floorplan, floorplan check on a bad database, function checks)"
+signoff_release1,2026-12-23,5a3478d (ECO database of eco_scaled),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS with the release bars: 30 checks pass, record included (figures within 2% of runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults"

@@ -52,3 +52,16 @@ The checks frozen, rebuilt, levels and faults have nothing to judge in this
 configuration (no frozen netlist, no committed view listed for rebuilding,
 one flat level, no planted fault). The extra DRC rule decks were not run, as
 configured.
+
+4 Release run
+=============
+
+``signoff run signoff/aberration_corrector.toml -j 12 --release`` then ran
+on the same database and configuration (run signoff_release1), with the
+release bars, under which nothing may be open. It passed 30 checks, the record
+check included, since every main figure equalled that of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS aberration_corrector: 30 passed; not applicable: frozen, rebuilt, levels, faults

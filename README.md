@@ -25,7 +25,9 @@ The block is **signed off**: `signoff run signoff/aberration_corrector.toml`
 ran whole and ended in SIGNOFF PASS (run signoff_full4, on the ECO database
 of run eco_scaled, commit 4c118f8). It passed all 29 checks that apply, in
 both modes (`func`, `shift`) and at every corner, DRC and LVS included, with
-no pending item. The RTL is frozen at commit 494f2ad. The figures
+no pending item. The same database also passed with the release bars
+(`--release`, run signoff_release1), where the record check compared every
+main figure with `runs/signoff.csv`. The RTL is frozen at commit 494f2ad. The figures
 below come from the runs that they name, and `runs/runs.csv` gives the commit
 of each run.
 
