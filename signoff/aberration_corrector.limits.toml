@@ -86,3 +86,9 @@ max = 10500
 [[goal]]
 figure = "macro_area_um2"
 min = 687000
+
+# Outline fixed at RTL freeze from the 54% starting utilization:
+# die bounding box 2,854.08 x 1,436.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
