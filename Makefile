@@ -248,6 +248,25 @@ doc-images: image image-routed
 	convert build/$(DESIGN)_routed.png -resize 800x -colors 128 doc/images/routed.png
 
 # ----------------------------------------------------------------------------
+# Scratch run with flat synthesis
+# ----------------------------------------------------------------------------
+
+# The flow's synthesis with the unit boundaries flattened and nothing else
+# changed, placed on the frozen outline in a folder of its own, to measure
+# what keeping the boundaries costs. It is not part of the release build.
+FLAT_WORK ?= $(CURDIR)/build/flat
+
+.PHONY: flat-size
+flat-size:
+	$(MAKE) --no-print-directory place WORK_HOME=$(FLAT_WORK)/flow KIT_DIR=$(FLAT_WORK)/kit \
+	  SYNTH_HIERARCHICAL=0 NUM_CORES=4
+	for stage in 2_floorplan 3_place; do \
+	  DESIGN_ODB=$(FLAT_WORK)/flow/results/ihp-sg13g2/$(DESIGN)/base/$$stage.odb \
+	    $(OPENROAD) scripts/netlist_size.tcl | grep "^SIZE" | sed "s/^SIZE/$$stage:/"; \
+	done
+	grep -A2 "report_wns" $(FLAT_WORK)/flow/reports/ihp-sg13g2/$(DESIGN)/base/3_detailed_place.rpt
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 

@@ -573,3 +573,31 @@ ORFS synthesis at M = 4, earlier run         53,438   1.54                      
 ORFS synthesis at M = 4, run synth_m4        53,889   1.55                      synth_units.txt of run synth_m4 (859,759 um2 of standard cells)
 Final layout, run signoff_full4              67,485   1.82                      placed cells of that run (1,129,780 um2 of standard cells), fill excluded
 ============================================ ======== ========================= ==========================================================================
+
+Keeping the unit boundaries costs area and saves time. In a scratch run
+(flat_size1, ``make flat-size``) the frozen RTL was synthesized with the
+flow's own settings and ``SYNTH_HIERARCHICAL`` = 0, nothing else changed, and
+placed on the frozen outline. Both netlists are compared in the following
+table at the floorplan, after ABC's buffers are removed and the flops are
+replaced by scan flops, and after detailed placement. The hierarchical
+figures come from the same stages of run signoff_clean1, and the slack is the
+flow's placement report at the slow corner with ideal clocks.
+
+============================================ ================= =================
+Figure                                       Unit boundaries   Flat
+============================================ ================= =================
+Standard cells at the floorplan              54,629            50,560
+Standard-cell area at the floorplan (um2)    956,069           917,967
+Flip-flops                                   7,818             7,519
+Utilization of the L core, floorplan         54.2%             53.0%
+Placed standard cells                        60,011            55,699
+Placed standard-cell area (um2)              1,007,212         967,280
+Utilization of the L core, placed            55.9%             54.6%
+Placed worst setup slack (ns)                +0.97             -0.05
+============================================ ================= =================
+
+The flat netlist is 4.0% smaller in standard-cell area at both stages, so a
+derivative outline would gain little from flat synthesis. Flat synthesis
+merges equal registers across units (299 flip-flops fewer) and maps the peak
+interpolator's remainder chain as a ripple of NOR2 and inverter pairs, which
+is its worst setup path at placement.

@@ -26,3 +26,4 @@ own_checks_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),own checks,,,,
 views_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),hand-off views,0.638,,0.035,,,,"make views: slow, typ and fast Liberty and SPEF, LEF cut to the L with OVERLAP, netlist, SDC; worst slacks of the view sessions (flow extraction, func); make notch-test passed with its three bad inputs rejected"
 ci_trial_channel,2026-12-23,1349381,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 14 min 9 s (model, cell list, four-state and scan shift with bad inputs, flow through global placement with check_placed, signoff --early and check_floorplan, floorplan check on a bad database, function checks)"
 signoff_release1,2026-12-23,5a3478d (ECO database of eco_scaled),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS with the release bars: 30 checks pass, record included (figures within 2% of runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults"
+flat_size1,2026-12-23,b7816d6 (SYNTH_HIERARCHICAL=0 on the command line),detailed placement (scratch),-0.05,-0.05,,,,967280,"make flat-size: flat synthesis of the frozen RTL on the frozen outline; 50,560 cells and 917,967 um2 at the floorplan against 54,629 and 956,069 with unit boundaries (-4.0%); 7,519 flip-flops; 53.0% utilization after scan replacement, 54.6% placed; repeated twice with equal figures"
