@@ -845,9 +845,9 @@ module aberration_corrector_tb;
       for (int i = 0; i < 4; i++) begin
         wait_packets(i + 1, segment_timeout(4));
         check_status();
-        $display({"  %-26s status %h  CYCLES %0d  latency %0d  packet %0d cycles, ",
-                  "%0d beats loaded meanwhile"}, matched_case, matched_status, last_cycles,
-                 packet_latency, packet_cycles, packet_overlap);
+        $write("  %-26s status %h  CYCLES %0d  latency %0d  ", matched_case, matched_status,
+               last_cycles, packet_latency);
+        $display("packet %0d cycles, %0d beats loaded meanwhile", packet_cycles, packet_overlap);
         if (i < 3 && packet_overlap == 0)
           fail("no input beat was accepted while the packet was sent");
         if (last_cycles > packet_latency ||
@@ -1559,8 +1559,8 @@ module aberration_corrector_tb;
   task automatic run_fractional();
     run_segment("planted_frac", DEFAULT_SETTING);
     if (matched_status !== 4'b1010)
-      fail($sformatf({"planted_frac at gain 256 gives STATUS[3:0] %b, expected convergence ",
-                      "after iteration 2"}, matched_status));
+      fail({$sformatf("planted_frac at gain 256 gives STATUS[3:0] %b, ", matched_status),
+            "expected convergence after iteration 2"});
     run_segment("planted_frac", '{192, 16, 4});
     run_segment("planted_frac", '{256, 0, 4});
   endtask
@@ -1594,8 +1594,8 @@ module aberration_corrector_tb;
     $display("  channel 5 profile %0d, %0d against the mean of the others", profile_entry(5),
              relative);
     if (relative > -460 || relative < -564 || high - low > 32)
-      fail($sformatf({"late channel 5 reported at %0d against the others (spread %0d), ",
-                      "expected about -512"}, relative, high - low));
+      fail({$sformatf("late channel 5 reported at %0d against the others ", relative),
+            $sformatf("(spread %0d), expected about -512", high - low)});
 
     // Channel 5 fourteen samples late puts its peak near the lowest lags in the
     // first iteration and gives it a shift unlike its neighbours' afterwards.
