@@ -403,8 +403,11 @@ module aberration_corrector_tb;
     core_resets++;
   endfunction
 
+  real last_clk_edge = 0.0;
+
   always @(posedge clk) begin
     cycle_count++;
+    last_clk_edge = $realtime;
     if (!sampled_rst_n)
       core_low_edges++;
     else
@@ -1067,9 +1070,77 @@ module aberration_corrector_tb;
   // Run: reset_core
   // ==========================================================================
 
+  // After a core reset the first configuration copy that the core takes
+  // raises in_ready, so a write in the recovery window shows the edge count of
+  // a transfer at the port. The transfer starts at the pclk edge after the one
+  // that completes the write, the core sees its toggle at the second clk edge
+  // and captures at the third, and in_ready follows at the fourth.
+  localparam int  READY_EDGES = 4;
+  localparam real ALIGN_PHASE = 3.47;
+
+  // The write's transfer starts 104 ns after the release, when the crossing
+  // is idle again and well ahead of the restart exchange, and 4.4 ns after a
+  // clk edge.
+  task automatic check_write_to_ready(setting_t programmed);
+    real phase;
+    real slip;
+    real release_time;
+    real start_time;
+    int  edges = 0;
+    int  rise  = -1;
+
+    // pclk edges ALIGN_PHASE after a clk edge
+    @(posedge pclk);
+    phase = $realtime - last_clk_edge;
+    slip  = ALIGN_PHASE - phase - PCLK_PERIOD;
+    while (slip < 0.0)
+      slip += clk_period;
+    while (slip >= clk_period)
+      slip -= clk_period;
+    pclk_slip = slip;
+    @(posedge pclk);
+
+    fork
+      begin
+        #(DRIVE_DELAY);
+        pulse_core_reset(4.0 * clk_period);
+        release_time = $realtime;
+      end
+      begin
+        wait_pclk(3);
+        write_register(ADDR_GAIN, programmed.gain);
+      end
+    join
+
+    // transfer start, then clk edges to in_ready
+    @(posedge pclk);
+    start_time = $realtime;
+    phase      = start_time - last_clk_edge;
+    while (rise < 0 && edges < 40) begin
+      @(posedge clk);
+      edges++;
+      if (sampled_in_ready === 1'b1)
+        rise = edges - 1;
+    end
+    $write("  write after rst_n: transfer start %0.1f ns after the release, ",
+           start_time - release_time);
+    $display("%0.2f ns after a clk edge, in_ready at clk edge %0d", phase, rise);
+    if (rise < 0)
+      fail($sformatf("in_ready still low %0d clk edges after the transfer start", edges));
+    else if (rise != READY_EDGES)
+      fail($sformatf("in_ready rose at clk edge %0d after the transfer start, expected %0d", rise,
+                     READY_EDGES));
+    wait_pclk(SETTLE_PCLK);
+    check_status_cleared();
+    check_settings();
+  endtask
+
   task automatic run_reset_core();
     setting_t programmed = '{128, 32, 1};
     run_segment("planted_int", programmed);
+
+    // write in the recovery window of a core reset
+    check_write_to_ready(programmed);
 
     // mid-load
     beats_sent = 0;
