@@ -26,3 +26,4 @@ own_checks_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),own checks,,,,
 views_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),hand-off views,0.638,,0.035,,,,"make views: slow, typ and fast Liberty and SPEF, LEF cut to the L with OVERLAP, netlist, SDC; worst slacks of the view sessions (flow extraction, func); make notch-test passed with its three bad inputs rejected"
 ci_trial_channel,2026-12-23,1349381,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 14 min 9 s (model, cell list, four-state and scan shift with bad inputs, flow through global placement with check_placed, signoff --early and check_floorplan, floorplan check on a bad database, function checks)"
 signoff_release1,2026-12-23,5a3478d (ECO database of eco_scaled),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS with the release bars: 30 checks pass, record included (figures within 2% of runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults"
+mutants_survivors,2026-12-23,1549d8d (RTL of 494f2ad),"bench, coverage and mutants",,,,,,,"signoff --only bench,coverage,mutants -j 3: bench 16 of 16, lines 99.4%, branches 99.0%, mutants 29 of 30 all and 19 of 20 control; test=reset_core catches the late configuration transfer start (in_ready at clk edge 6, expected 4); survivors 19 and 103 change no port; iteration_cycles 10236; 27.7 s of RTL simulation"
