@@ -41,7 +41,7 @@ The targets and the measured results are given in the following table.
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff_full4 |
 | Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; 24 of 24 gate-level items | signoff_full4 |
 | Coverage of lines and branches | >= 90% | 99.4% and 99.0% | signoff_full4 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff_full4 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants_survivors |
 | Equivalence and RTL comparison | proved | 6 of 6 and 6 of 6 items | signoff_full4 |
 | Slew, capacitance, fanout | Liberty limits | none over (19 of 19 items) | signoff_full4 |
 | Clock pin slew at typical | <= 150 ps | 98.7 ps worst | signoff_full4 |
@@ -101,11 +101,20 @@ Open:
   over the macros and the core is fed from TopMetal1 through stacked vias.
 - Hold closes with +0.033 ns at the fast corner, which leaves little for the
   chip's own clock variation at the block's pins.
-- Three mutants survive the bar, each with a reason in place of a test: the
-  reset of the profile unit's mean counter (always loaded before it is read),
-  a term of the configuration request that only saves one `pclk` cycle inside
-  the stated 20-cycle window, and the beamsum broadcast load enable stuck on
-  (it matters for power and four-state start-up only).
+- Two mutants of the sign-off's draw survive (run mutants_survivors), and
+  neither can change a port, so no bench run can catch them. One drops the
+  reset of the profile unit's mean counter. The counter is read only in the
+  mean-removal state, the state that leads there loads it with zero, and a
+  core reset returns the unit to idle, so its reset value is never read. The
+  other holds the load enable of the beamsum broadcast's leg registers high.
+  The legs then copy the capture register in every cycle instead of two
+  cycles after each read, and since the macro output changes only at a read
+  they differ only between a core reset and the first read after it. A lane's
+  lag chain takes such values only ahead of a pass, where they meet channel
+  operands of zero, and they have left the chain when the pass restarts its
+  sums. Every port of the twelve bench runs was compared cycle by cycle with
+  each mutant applied by hand, from two random start states, and none
+  differed.
 - The Liberty models and SPEF of the views come from the flow's extraction
   rules, which have one process corner, and the models are written from the
   func constraints only. Clearing the SDC's driving cells before the model is
@@ -117,6 +126,29 @@ Open:
 - CI runs the flow through global placement; the full flow and the whole
   sign-off take about two and a half hours on 8 cores and run by `make
   signoff`.
+
+## Testbench
+
+`tb/aberration_corrector_tb.sv` drives and reads the ports only. It compares
+every result packet and the STATUS and CYCLES registers with the reference
+model's vectors in `tests/cases/`, and checks the handshakes, the register
+map and the resets against the interface. Its runs, listed with their
+plusargs in `design.json`, are given in the following table.
+
+| Run | What it checks |
+|---|---|
+| `test=workload` | Four segments back to back at the reset settings, load overlapping output; prints `FIGURE iteration_cycles` |
+| `test=stalls +seed=1` | Six segments with random input gaps and result stalls, settings changed between segments |
+| `test=config` | Write clamps, refused writes, reads of unmapped and misaligned addresses, resets in scan mode, a write during processing and one 20 `pclk` cycles ahead of a reform |
+| `test=reset_core` | `rst_n` at its minimum length in load, processing and output, and a write in the recovery window, whose transfer start must raise `in_ready` at exactly the fourth `clk` edge |
+| `test=reset_apb` | `presetn` after even and odd numbers of writes, during processing, around transfers, and over three `clk` cycles after a write |
+| `test=reset_both +seed=1` | Both resets from random states, each reset over configuration and status transfers with STATUS polled, `rst_n` released under a held `presetn` |
+| `test=framing` | Early, late and missing `in_last`, and FRAME_ERRORS |
+| `test=fractional` | Fractional planted delays at three settings, convergence after the second iteration |
+| `test=edges` | Channels at +16, -16 and +15.5 samples |
+| `test=signs` | One channel two and fourteen samples late against the others |
+| `test=extremes` | Zero and full-scale inputs |
+| `test=backpressure` | `out_ready` low for 3,000 cycles, the third segment held off until the first packet completes |
 
 ## Tools
 
