@@ -403,8 +403,11 @@ module aberration_corrector_tb;
     core_resets++;
   endfunction
 
+  real last_clk_edge = 0.0;
+
   always @(posedge clk) begin
     cycle_count++;
+    last_clk_edge = $realtime;
     if (!sampled_rst_n)
       core_low_edges++;
     else
@@ -845,9 +848,9 @@ module aberration_corrector_tb;
       for (int i = 0; i < 4; i++) begin
         wait_packets(i + 1, segment_timeout(4));
         check_status();
-        $display({"  %-26s status %h  CYCLES %0d  latency %0d  packet %0d cycles, ",
-                  "%0d beats loaded meanwhile"}, matched_case, matched_status, last_cycles,
-                 packet_latency, packet_cycles, packet_overlap);
+        $write("  %-26s status %h  CYCLES %0d  latency %0d  ", matched_case, matched_status,
+               last_cycles, packet_latency);
+        $display("packet %0d cycles, %0d beats loaded meanwhile", packet_cycles, packet_overlap);
         if (i < 3 && packet_overlap == 0)
           fail("no input beat was accepted while the packet was sent");
         if (last_cycles > packet_latency ||
@@ -1067,9 +1070,77 @@ module aberration_corrector_tb;
   // Run: reset_core
   // ==========================================================================
 
+  // After a core reset the first configuration copy that the core takes
+  // raises in_ready, so a write in the recovery window shows the edge count of
+  // a transfer at the port. The transfer starts at the pclk edge after the one
+  // that completes the write, the core sees its toggle at the second clk edge
+  // and captures at the third, and in_ready follows at the fourth.
+  localparam int  READY_EDGES = 4;
+  localparam real ALIGN_PHASE = 3.47;
+
+  // The write's transfer starts 104 ns after the release, when the crossing
+  // is idle again and well ahead of the restart exchange, and 4.4 ns after a
+  // clk edge.
+  task automatic check_write_to_ready(setting_t programmed);
+    real phase;
+    real slip;
+    real release_time;
+    real start_time;
+    int  edges = 0;
+    int  rise  = -1;
+
+    // pclk edges ALIGN_PHASE after a clk edge
+    @(posedge pclk);
+    phase = $realtime - last_clk_edge;
+    slip  = ALIGN_PHASE - phase - PCLK_PERIOD;
+    while (slip < 0.0)
+      slip += clk_period;
+    while (slip >= clk_period)
+      slip -= clk_period;
+    pclk_slip = slip;
+    @(posedge pclk);
+
+    fork
+      begin
+        #(DRIVE_DELAY);
+        pulse_core_reset(4.0 * clk_period);
+        release_time = $realtime;
+      end
+      begin
+        wait_pclk(3);
+        write_register(ADDR_GAIN, programmed.gain);
+      end
+    join
+
+    // transfer start, then clk edges to in_ready
+    @(posedge pclk);
+    start_time = $realtime;
+    phase      = start_time - last_clk_edge;
+    while (rise < 0 && edges < 40) begin
+      @(posedge clk);
+      edges++;
+      if (sampled_in_ready === 1'b1)
+        rise = edges - 1;
+    end
+    $write("  write after rst_n: transfer start %0.1f ns after the release, ",
+           start_time - release_time);
+    $display("%0.2f ns after a clk edge, in_ready at clk edge %0d", phase, rise);
+    if (rise < 0)
+      fail($sformatf("in_ready still low %0d clk edges after the transfer start", edges));
+    else if (rise != READY_EDGES)
+      fail($sformatf("in_ready rose at clk edge %0d after the transfer start, expected %0d", rise,
+                     READY_EDGES));
+    wait_pclk(SETTLE_PCLK);
+    check_status_cleared();
+    check_settings();
+  endtask
+
   task automatic run_reset_core();
     setting_t programmed = '{128, 32, 1};
     run_segment("planted_int", programmed);
+
+    // write in the recovery window of a core reset
+    check_write_to_ready(programmed);
 
     // mid-load
     beats_sent = 0;
@@ -1559,8 +1630,8 @@ module aberration_corrector_tb;
   task automatic run_fractional();
     run_segment("planted_frac", DEFAULT_SETTING);
     if (matched_status !== 4'b1010)
-      fail($sformatf({"planted_frac at gain 256 gives STATUS[3:0] %b, expected convergence ",
-                      "after iteration 2"}, matched_status));
+      fail({$sformatf("planted_frac at gain 256 gives STATUS[3:0] %b, ", matched_status),
+            "expected convergence after iteration 2"});
     run_segment("planted_frac", '{192, 16, 4});
     run_segment("planted_frac", '{256, 0, 4});
   endtask
@@ -1594,8 +1665,8 @@ module aberration_corrector_tb;
     $display("  channel 5 profile %0d, %0d against the mean of the others", profile_entry(5),
              relative);
     if (relative > -460 || relative < -564 || high - low > 32)
-      fail($sformatf({"late channel 5 reported at %0d against the others (spread %0d), ",
-                      "expected about -512"}, relative, high - low));
+      fail({$sformatf("late channel 5 reported at %0d against the others ", relative),
+            $sformatf("(spread %0d), expected about -512", high - low)});
 
     // Channel 5 fourteen samples late puts its peak near the lowest lags in the
     // first iteration and gives it a shift unlike its neighbours' afterwards.
