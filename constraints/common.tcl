@@ -22,7 +22,10 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Left out for the timing models, since write_timing_model counts a driver into every arc
+if { ![info exists ::views_timing_model] } {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # loads in pF
 set_load 0.010 [get_ports in_*]
