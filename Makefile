@@ -66,7 +66,8 @@ INPUTS_route     = $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(RESULTS)/5_route.odb flow/final_report.tcl
 INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl flow/final_report.tcl
 INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
-                   constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
+                   scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
+                   constraints/crossings.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -173,33 +174,41 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 
 # The database and settings can be named on the command line, so that views
 # can be written from a copy while the flow rewrites its results.
-VIEWS      ?= $(CURDIR)/build/views
-VIEWS_ODB  ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_VARS ?= $(OBJECTS)/vars.tcl
+VIEWS       ?= $(CURDIR)/build/views
+VIEWS_LOG   ?= $(CURDIR)/build/views_log
+VIEWS_ODB   ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_VARS  ?= $(OBJECTS)/vars.tcl
+VIEWS_SYNTH ?= $(RESULTS)/1_synth.v
 
 .PHONY: write-views notch-test
 
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(ORFS) vars
 	$(MAKE) --no-print-directory write-views
-	cp $(RESULTS)/1_synth.v $(VIEWS)/$(DESIGN)_synth.v
 	touch $@
 
-# One session a corner, because with several corners loaded the fast model
-# takes the slow clock-to-output. The typ session also writes the netlist,
-# the SDC and the abstract.
+# One session a corner and mode, because with several corners loaded the
+# fast model takes the slow clock-to-output, and one for the timing model
+# apart, because its constraints leave the port drivers out. The timing
+# session of func writes the corner's SPEF, which the others read, and at
+# typ the netlist, each mode's SDC and the abstract.
 write-views:
-	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/$(DESIGN)* $(VIEWS_LOG)/*.log
+	mkdir -p $(VIEWS) $(VIEWS_LOG)
 	for corner in slow typ fast; do \
-	  DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
-	    FLOW_VARS=$(VIEWS_VARS) CONSTRAINTS_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$$corner.log; \
+	  for session in timing:func timing:shift model:func model:shift; do \
+	    role=$${session%:*}; mode=$${session#*:}; \
+	    DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ROLE=$$role \
+	      $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log; \
+	  done; \
 	done
+	cp $(VIEWS_SYNTH) $(VIEWS)/$(DESIGN)_synth.v
 
 # abstract in a test floorplan with a macro in the notch, then three bad inputs
 NOTCH_WORK ?= $(CURDIR)/build/notch
 
-notch-test: views
+notch-test:
 	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/notch/run_notch.sh $(VIEWS)/$(DESIGN).lef $(NOTCH_WORK)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : hand-off views of the routed block, one corner
+# views.tcl : hand-off views of the routed block, one corner and mode
 # ============================================================================
 
 source [file join [file dirname [info script]] .. scripts flow_settings.tcl]
@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] outline.tcl]
 
 set settings [flow_settings $::env(FLOW_VARS)]
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
+set role     $::env(VIEW_ROLE)
 set folder   $::env(VIEWS_DIR)
+set project  [file normalize [file join [file dirname [info script]] ..]]
 set design   aberration_corrector
 set start    [clock seconds]
 
@@ -22,61 +25,97 @@ foreach library [flow_setting $settings [string toupper $corner]_LIB_FILES] {
 }
 read_db $::env(DESIGN_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one process corner, so the three SPEF
-# files carry the same resistance and capacitance.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [flow_setting $settings RCX_RULES]
-write_spef $folder/${design}_$corner.spef
-read_spef $folder/${design}_$corner.spef
+# The kit's extraction rules hold one process corner. Each corner takes them
+# as the ECO stage and the sign-off do, with every capacitance scaled by 1.12
+# at slow and 0.88 at fast and the resistance left nominal. The timing
+# session of func writes the corner's file, and the other sessions read it.
+set spef $folder/${design}_$corner.spef
+set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+if { $role eq "timing" && $mode eq "func" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [flow_setting $settings RCX_RULES]
+  if { $capacitance_scale == 1.0 } {
+    write_spef $spef
+  } else {
+    write_spef $spef.nominal
+    exec python3 $project/scripts/scale_spef.py $spef.nominal $spef $capacitance_scale
+    file delete $spef.nominal
+  }
+}
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC is read after the parasitics, as the sign-off reads it, so that
+# each port budget is tied to the register nearest the mean clock arrival
+# on the extracted wires.
+if { $role eq "model" } {
+  set ::views_timing_model 1
+}
+set ::clock_tree_built 1
+read_sdc $project/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
-report_tns -digits 3
-puts [format "VIEWS %s worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
-  [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::worst_slack_cmd min] * 1e9 }]]
-
-# ----------------------------------------------------------------------------
-# Netlist and constraints
-# ----------------------------------------------------------------------------
-
-# The SDC is written as read, with each port budget tied to the register
-# that at_mean_arrival chose, so a reader needs no sign-off procedure.
-if { $corner eq "typ" } {
-  write_verilog -remove_cells [flow_setting $settings FILL_CELLS] $folder/$design.v
-  write_sdc -no_timestamp $folder/$design.sdc
+proc worst_slack { delay args } {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set slack [get_property $path_end slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
 }
+
+# Register to register, the SRAMs included, with no port path.
+set registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+
+report_tns -digits 3
+puts [format "VIEWS %s %s %s setup %.4f hold %.4f internal_setup %.4f internal_hold %.4f" \
+  $role $mode $corner [worst_slack max] [worst_slack min] \
+  [worst_slack max {*}$registers] [worst_slack min {*}$registers]]
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
-# Input drivers are removed, because write_timing_model counts a driving cell
-# into every arc (the clock's into every check and output delay), while the
-# chip times its own driver into the model's pin capacitance. set_drive 0
-# leaves the driving cell of the SDC in force in this OpenSTA, so the cell
-# itself is cleared as well.
-set_drive 0 [all_inputs]
-foreach port [all_inputs] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+# The chip times its own driver into the pin capacitance of the model, so
+# the model session reads the constraints without the port drivers.
+if { $role eq "model" } {
+  write_timing_model -library_name ${design}_${mode}_$corner $folder/${design}_${mode}_$corner.lib
 }
 
-write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+# The SDC of each mode is written as read, with every port budget tied to
+# the register clock pin that at_mean_arrival chose at the typical corner,
+# so a reader needs no sign-off procedure.
+set typical_timing [expr { $role eq "timing" && $corner eq "typ" }]
+if { $typical_timing } {
+  write_sdc -no_timestamp $folder/${design}_$mode.sdc
+}
+if { $typical_timing && $mode eq "func" } {
+  write_verilog -remove_cells [flow_setting $settings FILL_CELLS] $folder/$design.v
+}
 
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-if { $corner eq "typ" } {
+if { $typical_timing && $mode eq "func" } {
   set block [ord::get_db_block]
   set die   [l_outline [polygon_points [$block getDieAreaPolygon]]]
 
@@ -145,4 +184,4 @@ if { $corner eq "typ" } {
   puts "VIEWS abstract: $cut obstructions cut to the L, OVERLAP added"
 }
 
-puts "VIEWS $corner done in [expr { [clock seconds] - $start }] s"
+puts "VIEWS $role $mode $corner done in [expr { [clock seconds] - $start }] s"
