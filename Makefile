@@ -180,7 +180,7 @@ VIEWS_ODB   ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_VARS  ?= $(OBJECTS)/vars.tcl
 VIEWS_SYNTH ?= $(RESULTS)/1_synth.v
 
-.PHONY: write-views notch-test
+.PHONY: write-views notch-test views-sdc-test
 
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(ORFS) vars
@@ -211,6 +211,14 @@ NOTCH_WORK ?= $(CURDIR)/build/notch
 notch-test:
 	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/notch/run_notch.sh $(VIEWS)/$(DESIGN).lef $(NOTCH_WORK)
+
+# each mode's SDC in plain OpenSTA on the netlist and SPEF of the views,
+# against the slack of the views sessions, then three bad inputs
+VIEWS_SDC_WORK ?= $(CURDIR)/build/views_sdc
+
+views-sdc-test:
+	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PYTHON_EXE) tests/views_sdc/run_views_sdc.py $(VIEWS) $(VIEWS_LOG) $(VIEWS_SDC_WORK) --threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # CI
