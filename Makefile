@@ -293,6 +293,17 @@ own-checks: $(STAMPS)/eco.done
 	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(ECO_RESULTS)/6_final.v
 	$(PYTHON_EXE) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v
 
-# whole sign-off from a clean checkout: every stage, the ECO, the own checks
+# Whole sign-off from a clean checkout: every stage, the ECO, the own checks,
+# then the hand-off views of the database that was judged. The sign-off runs
+# first, so that its verdict comes whatever the views do. The views follow
+# even when it fails, because a hand-off then goes on from the best routed
+# database, and the target fails if either fails.
+# The sub-makes stand on lines of their own, so that make -n prints the
+# sign-off command instead of running it.
+SIGNOFF_STATUS := $(WORK_HOME)/signoff.status
+
 signoff: power-sources own-checks
-	signoff run signoff/$(DESIGN).toml -j 12 --record
+	status=0; signoff run signoff/$(DESIGN).toml -j 12 --record || status=$$?; echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory notch-test views-sdc-test
+	exit $$(cat $(SIGNOFF_STATUS))
