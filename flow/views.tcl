@@ -43,7 +43,7 @@ if { $role eq "timing" && $mode eq "func" } {
     write_spef $spef
   } else {
     write_spef $spef.nominal
-    exec python3 $project/scripts/scale_spef.py $spef.nominal $spef $capacitance_scale
+    puts [exec python3 $project/scripts/scale_spef.py $spef.nominal $spef $capacitance_scale]
     file delete $spef.nominal
   }
 }

@@ -17,10 +17,11 @@ SCRIPT = Path(__file__).resolve().parent / "read_views_sdc.tcl"
 STA_SECONDS = 900
 
 # The SDC ties every port budget to the register that at_mean_arrival chose
-# at typ, while each views session ties it to its own corner's choice, so
-# the slow and fast figures may move by the spread of that register's
-# arrival about the mean.
-TOLERANCE_NS = 0.010
+# at typ, where the slack must agree to the last digit. At slow and fast the
+# views session, like the sign-off, ties it to that corner's own choice, so
+# a port path may move by the offset of the typ register from the corner's
+# mean arrival (17.5 ps at fast in run views_corners).
+TOLERANCE_NS = {"slow": 0.020, "typ": 0.001, "fast": 0.020}
 
 VIEWS_LINE = re.compile(r"^VIEWS timing (\w+) (\w+) setup (\S+) hold (\S+) ")
 SLACK_LINE = re.compile(r"^SDC slack setup (\S+) hold (\S+)$")
@@ -97,9 +98,9 @@ def check(name, views, log_folder, mode, corner, work, threads, sdc=None, spef=N
     if unconstrained:
         raise SdcMiss(f"{name}: {unconstrained} unconstrained endpoints, see {work / name}_unconstrained.rpt")
     for kind, measured, expected in (("setup", setup, expected_setup), ("hold", hold, expected_hold)):
-        if abs(measured - expected) > TOLERANCE_NS:
+        if abs(measured - expected) > TOLERANCE_NS[corner]:
             raise SdcMiss(f"{name}: worst {kind} slack {measured:+.4f} ns, views session {expected:+.4f} ns, "
-                          f"more than {TOLERANCE_NS} ns apart")
+                          f"more than {TOLERANCE_NS[corner]} ns apart")
     return f"setup {setup:+.4f} ns (views {expected_setup:+.4f}), hold {hold:+.4f} ns (views {expected_hold:+.4f})"
 
 
