@@ -23,42 +23,167 @@ corrector: design specification).
 ================
 
 The views handed to the chip are listed in the following table. All except
-the constraints and the cell-list files are written from the final routed
-database.
+the cell-list files are written from the final routed database.
 
 =============== ==================================================================================
 View            Content
 =============== ==================================================================================
-GDS             Final layout, with the SRAM layouts merged
+GDS             Final layout, with the SRAM layouts merged (``6_final.gds`` of the ECO stage)
 LEF abstract    L-shaped abstract: the bounding box as SIZE with OVERLAP rectangles for the two
                 legs, signal pins on Metal3 and Metal4, VDD and VSS pins on TopMetal1,
                 obstructions on Metal1 to TopMetal1 cut to the L, nothing in the notch
-Liberty         Timing model of the block in the func mode at the slow, typical and fast
-                corners, each written in a session of its own, with no driver on the inputs
+Liberty         Timing model of the block for each mode (func, shift) and corner (slow, typ,
+                fast), each from that corner's SPEF, with no driver on the inputs
 Netlist         Final gate-level Verilog with the scan chains, without fill cells
-SPEF            Parasitics extracted from the final database with the flow's extraction
-                rules, which have one process corner, so the three files are alike
-SDC             ``constraints/func.sdc`` and ``constraints/shift.sdc``, one per mode, which
-                source ``constraints/common.tcl`` and ``constraints/crossings.tcl``, and the
-                func SDC as written with the views, in which the port budgets are tied to
-                fixed register clock pins
+SPEF            Parasitics of the final database for each corner, with the corner's capacitance
+SDC             Constraints of each mode as the views session reads them, with every port
+                budget resolved to a fixed register clock pin, so that they read with the
+                netlist, Liberty and SPEF alone
 Cell list       ``flow/withdrawn_cells.txt``, the table of withdrawn cells,
                 ``scripts/apply_cell_list.py``, which writes kit views without them, and
                 ``scripts/check_cell_list.py``, which fails on any withdrawn instance in a netlist
 =============== ==================================================================================
 
-``make views`` writes these views to ``build/views/``, and ``make notch-test``
-reads the abstract into a test floorplan with a macro in the notch. The
-Liberty models carry no input driver, so the chip's own driver is counted
-once.
-
-The SDC files reference each port budget to the mean clock arrival at the
-block's registers through the ``at_mean_arrival`` procedure of the sign-off
-tool's ``sdc.tcl``. A chip flow that reads them must provide that procedure
-or replace the budget lines with its own clock reference. Any cell that the
-chip places inside or next to the block must come from the same approved
-list, so the chip flow should read the filtered views that
+Any cell that the chip places inside or next to the block must come from the
+same approved list, so the chip flow should read the filtered views that
 ``scripts/apply_cell_list.py`` writes.
+
+2.1 Files
+---------
+
+``make views`` writes the views to ``build/views/``, which holds the files
+given in the following table. The session logs go to ``build/views_log/``
+and are not handed over. ``make notch-test`` reads the abstract into a test
+floorplan with a macro in the notch, and ``make views-sdc-test`` reads the
+SDC files (section 2.3). ``make signoff`` runs the sign-off first and then
+these three on the database that it judged, also when it fails, so that the
+hand-off comes from that database and a failure of the views still fails
+the target. ``VIEWS_ODB``, ``VIEWS_VARS`` and ``VIEWS_SYNTH`` name another
+database, flow settings and synthesized netlist.
+
+========================================== ====== ===== ==============================================
+File                                       Corner Mode  Content
+========================================== ====== ===== ==============================================
+``aberration_corrector.lef``               any    any   L-shaped abstract
+``aberration_corrector.v``                 any    any   Final netlist, without fill cells
+``aberration_corrector_synth.v``           any    any   Synthesized netlist, before scan and layout
+``aberration_corrector_func.sdc``          any    func  Constraints of the func mode
+``aberration_corrector_shift.sdc``         any    shift Constraints of the shift mode
+``aberration_corrector_slow.spef``         slow   any   Parasitics, capacitance x 1.12
+``aberration_corrector_typ.spef``          typ    any   Parasitics, nominal
+``aberration_corrector_fast.spef``         fast   any   Parasitics, capacitance x 0.88
+``aberration_corrector_func_slow.lib``     slow   func  Timing model, library ``aberration_corrector_func_slow``
+``aberration_corrector_func_typ.lib``      typ    func  Timing model, library ``aberration_corrector_func_typ``
+``aberration_corrector_func_fast.lib``     fast   func  Timing model, library ``aberration_corrector_func_fast``
+``aberration_corrector_shift_slow.lib``    slow   shift Timing model, library ``aberration_corrector_shift_slow``
+``aberration_corrector_shift_typ.lib``     typ    shift Timing model, library ``aberration_corrector_shift_typ``
+``aberration_corrector_shift_fast.lib``    fast   shift Timing model, library ``aberration_corrector_shift_fast``
+========================================== ====== ===== ==============================================
+
+Every model holds one cell, ``aberration_corrector``. The shift models add
+setup and hold arcs from ``scan_en`` to both clocks, which the func mode holds
+by case analysis, and hold arcs from the resets, which the func mode leaves
+unchecked. The corners are given in the following table.
+
+====== ======================== ===================== ===========
+Corner Standard cells           SRAM                  Capacitance
+====== ======================== ===================== ===========
+slow   slow_1p08V_125C          slow_1p08V_125C       x 1.12
+typ    typ_1p20V_25C            typ_1p20V_25C         x 1.00
+fast   fast_1p32V_m40C          fast_1p32V_m55C       x 0.88
+====== ======================== ===================== ===========
+
+2.2 Parasitics and timing models
+--------------------------------
+
+The parasitics are extracted once from the final database with the flow's
+extraction rules, which hold one process corner. The typ SPEF carries them
+as extracted. The slow and fast files keep the resistance and scale every
+ground and coupling capacitance by 1.12 and 0.88, as the ECO stage reads the
+routed parasitics and as the sign-off times its corners. The wire
+capacitance of the three files is 489.77, 437.29 and 384.82 pF, the sign-off's
+figures at the same corners (run signoff_full4).
+
+Each timing model is written by ``write_timing_model`` in a session that
+holds only its corner's Liberty and SPEF, because with several corners loaded
+the fast model takes the slow clock-to-output. That session reads the mode's
+constraints with the port drivers left out, which the variable
+``views_timing_model`` selects in ``constraints/common.tcl``, because
+``write_timing_model`` counts a driving cell into every arc, and the clock
+port's into every check and clock-to-output. The chip counts its own driver
+into the model's pin capacitance, so it is counted once.
+
+2.3 Constraints
+---------------
+
+The SDC of each mode is written by ``write_sdc`` in the typ session of that
+mode, after the SPEF and then the mode's SDC of ``constraints/`` are read, in
+the order in which the sign-off reads them. It holds the clocks, uncertainty,
+derates, case analysis, drivers, loads, port delays and the bounds of the
+crossings, expanded to the ports, pins and cells of the final netlist. The
+committed SDC takes each port budget against the mean clock arrival at the
+block's registers (section 7). The written SDC ties it to the register clock
+pin nearest that mean at typ, ``reformer/bank_sample[2].current_word[1]$_DFF_P_/CLK``
+for ``clk`` and ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK`` for ``pclk``, by
+``-reference_pin``. The hand-off SDC therefore needs no procedure of the
+sign-off tool. ``constraints/*.sdc`` remain the constraints of the block's own
+flow and sign-off.
+
+``make views-sdc-test`` reads each hand-off SDC in plain OpenSTA (``sta``)
+with the final netlist and each corner's SPEF and Liberty, standard cells and
+SRAMs. It fails on any warning or error, on an unconstrained endpoint
+(``check_setup -unconstrained_endpoints``), or on a worst setup or hold
+slack that differs from the views session's by more than 0.001 ns at typ or
+0.020 ns at slow and fast. At slow and fast the views session, like the
+sign-off, ties the budgets to that corner's own register nearest the mean, so
+a port path can move by the offset of the typ register from it. The test also
+shows that an SDC without ``pclk``, an SDC whose reference pin is renamed, and
+a missing SPEF are rejected.
+
+2.4 Slack
+---------
+
+The timing sessions of the views read the constraints as the sign-off reads
+them. Their worst slack, over every endpoint and over the paths from register
+to register (SRAMs included), is given against the sign-off's in the
+following table, in ns (runs views_corners and signoff_full4).
+
+===== ====== =============== ============ =============== ============== =========== ==============
+Mode  Corner Setup, sign-off Setup, views Setup, internal Hold, sign-off Hold, views Hold, internal
+===== ====== =============== ============ =============== ============== =========== ==============
+func  slow   +0.359          +0.359       +0.359          +0.070         +0.070      +0.070
+func  typ    +2.639          +2.639       +3.539          +0.072         +0.072      +0.072
+func  fast   +3.318          +3.318       +5.361          +0.033         +0.033      +0.033
+shift slow   +7.434          +7.434       +7.434          +0.070         +0.070      +0.070
+shift typ    +7.935          +7.935       +7.935          +0.072         +0.072      +0.072
+shift fast   +8.216          +8.216       +8.216          +0.033         +0.033      +0.033
+===== ====== =============== ============ =============== ============== =========== ==============
+
+The model sessions leave the port drivers out, so the clock enters with an
+ideal edge and their figures differ from the block's. Their worst internal
+slack is given in the following table, in ns (run views_corners).
+
+====== ====== ====== ======
+Mode   Corner Setup  Hold
+====== ====== ====== ======
+func   slow   +0.401 +0.112
+func   typ    +3.564 +0.097
+func   fast   +5.374 +0.046
+shift  slow   +7.434 +0.112
+shift  typ    +7.935 +0.097
+shift  fast   +8.216 +0.046
+====== ====== ====== ======
+
+2.5 Liberty revision
+--------------------
+
+The block is closed, signed off and modelled against revision 0.1.3 of the
+SG13G2 standard-cell Liberty, the copy that the flow's platform holds. The
+kit's own Liberty is revision 0.1.4, with which the hand-off SDC of either
+mode gives a hold slack of -0.015 ns at fast and -0.003 ns at slow, on scan
+inputs of flops (``bank[5].store/write_upper_stage$_DFF_P_/SCD`` and others), and a
+setup slack of +0.015 ns at slow (run views_corners). The chip must time the
+block with revision 0.1.3, or the block must be closed again against 0.1.4.
 
 3 Outline
 =========
@@ -229,8 +354,8 @@ combinational path runs from an input to an output.
 
 The block signed off in run signoff_full4 (SIGNOFF PASS, both modes, every
 corner, DRC and LVS included). The views of section 2 were written from that
-database by ``make views`` (run views_scaled), and the pin and strap positions
-above are those of the final layout. The clock insertion delay of ``clk`` at
+database (run views_corners), and the pin and strap positions above are
+those of the final layout. The clock insertion delay of ``clk`` at
 the registers is 2.66 to 3.18 ns at the slow corner and 1.23 to 1.48 ns at the
 fast corner, with the SRAM clock pins at 2.87 to 2.97 ns and 1.34 to 1.35 ns.
 The worst hold slack inside the block is +0.033 ns at the fast corner, so the

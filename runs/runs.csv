@@ -26,3 +26,4 @@ own_checks_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),own checks,,,,
 views_scaled,2026-12-23,4c118f8 (ECO database of eco_scaled),hand-off views,0.638,,0.035,,,,"make views: slow, typ and fast Liberty and SPEF, LEF cut to the L with OVERLAP, netlist, SDC; worst slacks of the view sessions (flow extraction, func); make notch-test passed with its three bad inputs rejected"
 ci_trial_channel,2026-12-23,1349381,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 14 min 9 s (model, cell list, four-state and scan shift with bad inputs, flow through global placement with check_placed, signoff --early and check_floorplan, floorplan check on a bad database, function checks)"
 signoff_release1,2026-12-23,5a3478d (ECO database of eco_scaled),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS with the release bars: 30 checks pass, record included (figures within 2% of runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults"
+views_corners,2026-12-23,9fcbe14 (ECO database of eco_scaled),hand-off views,0.359,,0.033,,,,"make write-views, notch-test and views-sdc-test on a copy of the signed-off database: SPEF per corner with capacitance x1.12 slow and x0.88 fast, func and shift Liberty at slow, typ and fast, models without port drivers, SDC per mode with fixed reference pins; every mode and corner equals signoff_full4 to 0.1 ps; SDC test passed (fast port path 17.5 ps under the views session, typ exact) with three bad inputs rejected; kit Liberty revision 0.1.4 gives hold -0.015 ns at fast"

@@ -86,10 +86,16 @@ Closed:
 - Own checks on the final netlist and database (four-state reset simulation,
   scan shift through every chain, hold-buffer share, clock skew and
   insertion, cell list), each seen to fail on a bad input.
-- Hand-off views (`make views`): Liberty and SPEF at slow, typical and fast,
-  each in a session of its own, an L-shaped LEF with OVERLAP rectangles, the
-  netlist and the SDC. `make notch-test` reads the LEF into a test floorplan
-  with a macro in the notch and rejects three bad inputs (run views_scaled).
+- Hand-off views (`make views`): SPEF at slow, typical and fast with each
+  corner's capacitance, Liberty models of the `func` and `shift` modes at
+  each corner from that corner's SPEF, an L-shaped LEF with OVERLAP
+  rectangles, the netlist and an SDC for each mode that reads without the
+  sign-off's procedures. The views sessions give the sign-off's worst slack
+  in every mode and corner (run views_corners). `make notch-test` reads the
+  LEF into a test floorplan with a macro in the notch and rejects three bad
+  inputs, and `make views-sdc-test` reads each SDC in plain OpenSTA and
+  rejects three bad inputs. `make signoff` writes the views and runs both
+  tests after the sign-off, on the same database.
 
 Open:
 
@@ -106,10 +112,13 @@ Open:
   a term of the configuration request that only saves one `pclk` cycle inside
   the stated 20-cycle window, and the beamsum broadcast load enable stuck on
   (it matters for power and four-state start-up only).
-- The Liberty models and SPEF of the views come from the flow's extraction
-  rules, which have one process corner, and the models are written from the
-  func constraints only. Clearing the SDC's driving cells before the model is
-  written uses an OpenSTA command outside its documented interface.
+- The block is closed and modelled against revision 0.1.3 of the
+  standard-cell Liberty, the flow platform's copy. With the kit's revision
+  0.1.4 the hand-off SDC misses hold by 0.015 ns at fast on scan inputs
+  (run views_corners), so the chip must time the block with 0.1.3.
+- The hand-off SDC ties the port budgets to the registers nearest the mean
+  clock arrival at typical. At fast a port path then reads 0.0175 ns less
+  setup slack than the sign-off gives (run views_corners).
 - OpenROAD's `check_placement` does not compare two macros, so the notch test
   checks the dummy macro against the block's outline and shapes itself.
 - The extra DRC rule decks of the kit were not run, and the global-route
@@ -134,9 +143,10 @@ Python 3.
 | `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, sign-off's bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
 | `make kit` | Filtered run-time copies of the kit's views under `build/kit/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make views` | Flow stages, each from the previous stage's saved database; `views` writes the hand-off views to `build/views/` |
-| `make signoff` | Every stage and the ECO, the feed points of the IR check, the own checks, then the whole sign-off with `--record` |
+| `make signoff` | Every stage and the ECO, the feed points of the IR check, the own checks, the whole sign-off with `--record`, then the views and their two tests on the same database |
 | `make power-sources`, `make own-checks` | Feed points in `signoff/power_sources.toml`; own checks on the final netlist and database |
 | `make notch-test` | Hand-off LEF in a test floorplan with a macro in the notch, and three bad inputs |
+| `make views-sdc-test` | Each hand-off SDC in plain OpenSTA on the views' netlist, SPEF and Liberty, against the views' slack, and three bad inputs |
 | `make image`, `make image-routed`, `make doc-images` | Pictures of the placed and the routed design, and their reduced copies in `doc/images/` |
 
 `.ci/run` installs what it needs and calls `make ci`.
