@@ -66,7 +66,8 @@ INPUTS_route     = $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(RESULTS)/5_route.odb flow/final_report.tcl
 INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl flow/final_report.tcl
 INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
-                   constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
+                   scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
+                   constraints/crossings.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -173,35 +174,51 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 
 # The database and settings can be named on the command line, so that views
 # can be written from a copy while the flow rewrites its results.
-VIEWS      ?= $(CURDIR)/build/views
-VIEWS_ODB  ?= $(ECO_RESULTS)/6_final.odb
-VIEWS_VARS ?= $(OBJECTS)/vars.tcl
+VIEWS       ?= $(CURDIR)/build/views
+VIEWS_LOG   ?= $(CURDIR)/build/views_log
+VIEWS_ODB   ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_VARS  ?= $(OBJECTS)/vars.tcl
+VIEWS_SYNTH ?= $(RESULTS)/1_synth.v
 
-.PHONY: write-views notch-test
+.PHONY: write-views notch-test views-sdc-test
 
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(ORFS) vars
 	$(MAKE) --no-print-directory write-views
-	cp $(RESULTS)/1_synth.v $(VIEWS)/$(DESIGN)_synth.v
 	touch $@
 
-# One session a corner, because with several corners loaded the fast model
-# takes the slow clock-to-output. The typ session also writes the netlist,
-# the SDC and the abstract.
+# One session a corner and mode, because with several corners loaded the
+# fast model takes the slow clock-to-output, and one for the timing model
+# apart, because its constraints leave the port drivers out. The timing
+# session of func writes the corner's SPEF, which the others read, and at
+# typ the netlist, each mode's SDC and the abstract.
 write-views:
-	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/$(DESIGN)* $(VIEWS_LOG)/*.log
+	mkdir -p $(VIEWS) $(VIEWS_LOG)
 	for corner in slow typ fast; do \
-	  DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
-	    FLOW_VARS=$(VIEWS_VARS) CONSTRAINTS_SDC=$(CURDIR)/constraints/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$$corner.log; \
+	  for session in timing:func timing:shift model:func model:shift; do \
+	    role=$${session%:*}; mode=$${session#*:}; \
+	    DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ROLE=$$role \
+	      $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log; \
+	  done; \
 	done
+	cp $(VIEWS_SYNTH) $(VIEWS)/$(DESIGN)_synth.v
 
 # abstract in a test floorplan with a macro in the notch, then three bad inputs
 NOTCH_WORK ?= $(CURDIR)/build/notch
 
-notch-test: views
+notch-test:
 	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/notch/run_notch.sh $(VIEWS)/$(DESIGN).lef $(NOTCH_WORK)
+
+# each mode's SDC in plain OpenSTA on the netlist and SPEF of the views,
+# against the slack of the views sessions, then three bad inputs
+VIEWS_SDC_WORK ?= $(CURDIR)/build/views_sdc
+
+views-sdc-test:
+	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PYTHON_EXE) tests/views_sdc/run_views_sdc.py $(VIEWS) $(VIEWS_LOG) $(VIEWS_SDC_WORK) --threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # CI
@@ -295,6 +312,17 @@ own-checks: $(STAMPS)/eco.done
 	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(ECO_RESULTS)/6_final.v
 	$(PYTHON_EXE) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v
 
-# whole sign-off from a clean checkout: every stage, the ECO, the own checks
+# Whole sign-off from a clean checkout: every stage, the ECO, the own checks,
+# then the hand-off views of the database that was judged. The sign-off runs
+# first, so that its verdict comes whatever the views do. The views follow
+# even when it fails, because a hand-off then goes on from the best routed
+# database, and the target fails if either fails.
+# The sub-makes stand on lines of their own, so that make -n prints the
+# sign-off command instead of running it.
+SIGNOFF_STATUS := $(WORK_HOME)/signoff.status
+
 signoff: power-sources own-checks
-	signoff run signoff/$(DESIGN).toml -j 12 --record
+	status=0; signoff run signoff/$(DESIGN).toml -j 12 --record || status=$$?; echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory notch-test views-sdc-test
+	exit $$(cat $(SIGNOFF_STATUS))
