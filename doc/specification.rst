@@ -373,9 +373,12 @@ capture, because the other side may be loading its held bus again, and from
 the fourth edge it captures. It starts its own transfer, marked as a restart,
 at the fifth edge on ``pclk`` and the eleventh on ``clk``, by which time the
 other side has answered the toggle that the reset cleared. The other side
-answers a marked transfer with a transfer of its own. Both copies are therefore refreshed after either reset, a transfer lost
-in the alignment is repeated as that answer, and ``in_ready`` stays low until
-the core holds a copy taken after its own reset. These counts hold for the
+answers a marked transfer with a transfer of its own. Both copies are
+therefore refreshed after either reset, a transfer lost in the alignment is
+repeated as that answer, and ``in_ready`` stays low until the core holds a
+copy taken after its own reset. Because ``in_ready`` is a register, it rises
+one edge after that capture, at the fourth ``clk`` edge after the transfer
+started. These counts hold for the
 clock ratio of the func mode and the minimum reset lengths of section 6.2.
 
 The recovery times measured in the RTL runs reset_core, reset_apb and
