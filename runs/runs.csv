@@ -29,3 +29,4 @@ signoff_release1,2026-12-23,5a3478d (ECO database of eco_scaled),whole sign-off 
 flat_size1,2026-12-23,b7816d6 (SYNTH_HIERARCHICAL=0 on the command line),detailed placement (scratch),-0.05,-0.05,,,,967280,"make flat-size: flat synthesis of the frozen RTL on the frozen outline; 50,560 cells and 917,967 um2 at the floorplan against 54,629 and 956,069 with unit boundaries (-4.0%); 7,519 flip-flops; 53.0% utilization after scan replacement, 54.6% placed; repeated twice with equal figures"
 mutants_survivors,2026-12-23,1549d8d (RTL of 494f2ad),"bench, coverage and mutants",,,,,,,"signoff --only bench,coverage,mutants -j 3: bench 16 of 16, lines 99.4%, branches 99.0%, mutants 29 of 30 all and 19 of 20 control; test=reset_core catches the late configuration transfer start (in_ready at clk edge 6, expected 4); survivors 19 and 103 change no port; iteration_cycles 10236; 27.7 s of RTL simulation"
 views_corners,2026-12-23,9fcbe14 (ECO database of eco_scaled),hand-off views,0.359,,0.033,,,,"make write-views, notch-test and views-sdc-test on a copy of the signed-off database: SPEF per corner with capacitance x1.12 slow and x0.88 fast, func and shift Liberty at slow, typ and fast, models without port drivers, SDC per mode with fixed reference pins; every mode and corner equals signoff_full4 to 0.1 ps; SDC test passed (fast port path 17.5 ps under the views session, typ exact) with three bad inputs rejected; kit Liberty revision 0.1.4 gives hold -0.015 ns at fast"
+signoff_clean1,2026-12-23,b7816d6 (build/ empty),make signoff from a clean checkout,0.359,,0.033,0,0,1129780,"SIGNOFF PASS, 29 checks; every stage rebuilt to GDS with the ECO in 2 h 13 min; own checks pass (54.2%/55.9% utilization, cell list 0 withdrawn of 176,950, hold buffers 3.41%, skew 0.528/0.247 ns, four-state 0 unknowns, scan 16 chains); every figure equals signoff_full4, DEF and netlist byte-equal"

@@ -21,48 +21,76 @@ left to the transmit pulser controller.
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/aberration_corrector.toml`
-ran whole and ended in SIGNOFF PASS (run signoff_full4, on the ECO database
-of run eco_scaled, commit 4c118f8). It passed all 29 checks that apply, in
+The block is **signed off**. `make signoff`, run from a clean checkout at
+commit b7816d6 with an empty build folder, rebuilt every stage to GDS, the ECO
+stage included, passed every own check and ended in SIGNOFF PASS (run
+signoff_clean1, 2 h 13 min on 8 threads). All 29 checks that apply passed, in
 both modes (`func`, `shift`) and at every corner, DRC and LVS included, with
-no pending item. The same database also passed with the release bars
-(`--release`, run signoff_release1), where the record check compared every
-main figure with `runs/signoff.csv`. The RTL is frozen at commit 494f2ad. The figures
-below come from the runs that they name, and `runs/runs.csv` gives the commit
-of each run.
+no pending item. Every figure of that run equals that of the earlier run
+signoff_full4, and the final DEF and netlist are equal byte for byte, so the
+flow repeats at its pinned thread count. Release 1.0 (section below) was then
+signed off from the same build at its own commit. The RTL is frozen at commit
+494f2ad. The figures below come from the runs that they name, and
+`runs/runs.csv` gives the commit of each run.
 
 The targets and the measured results are given in the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 8.695 ns, setup at every corner and mode | slack >= 0 | +0.359 ns worst (51,522 timed endpoints) | signoff_full4 |
-| Hold, every mode and corner | slack >= 0 | +0.033 ns worst (fast corner) | signoff_full4 |
+| Core clock 8.695 ns, setup at every corner and mode | slack >= 0 | +0.359 ns worst (51,522 timed endpoints) | signoff_clean1 |
+| Hold, every mode and corner | slack >= 0 | +0.033 ns worst (fast corner) | signoff_clean1 |
 | Placed setup WNS before RTL freeze | >= -0.43 ns | 0 (worst slack +1.25 ns) | place_density_050 |
-| Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff_full4 |
-| Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; 24 of 24 gate-level items | signoff_full4 |
-| Coverage of lines and branches | >= 90% | 99.4% and 99.0% | signoff_full4 |
+| Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff_clean1 |
+| Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; 24 of 24 gate-level items | signoff_clean1 |
+| Coverage of lines and branches | >= 90% | 99.4% and 99.0% | signoff_clean1 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants_survivors |
-| Equivalence and RTL comparison | proved | 6 of 6 and 6 of 6 items | signoff_full4 |
-| Slew, capacitance, fanout | Liberty limits | none over (19 of 19 items) | signoff_full4 |
-| Clock pin slew at typical | <= 150 ps | 98.7 ps worst | signoff_full4 |
-| Static IR drop | <= 3% per rail | 0.17% VDD, 0.14% VSS, fed at the chip's strap crossings | signoff_full4 |
-| DRC, LVS, routing, antennas | clean | 3 of 3, 11 of 11, 6 of 6, 1 of 1 items | signoff_full4 |
-| Standard cells | planned 31,000, ceiling 62,000 | 53,880 at synthesis, 67,485 placed in the final layout | signoff_full4 |
-| Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.9% placed | route_channel |
-| Hold buffers | < 8% of cell area | 3.41% (5,277 buffers) | own_checks_scaled |
-| Clock skew and insertion, clk | no limit set | skew 0.528 ns slow, 0.247 ns fast; insertion 2.66 to 3.18 ns slow, over 7,687 registers and 9 SRAM clock pins | own_checks_scaled |
-| Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk, all shifted through | own_checks_scaled |
-| Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn in 176,950 DEF instances, fillers included | own_checks_scaled |
-| Four-state reset simulation, final netlist | no unknown control output | 0 unknowns over 462 clk and 200 pclk edges | own_checks_scaled |
-| Power, workload at typical | none set | 107.7 mW | signoff_full4 |
+| Equivalence and RTL comparison | proved | 6 of 6 and 6 of 6 items | signoff_clean1 |
+| Slew, capacitance, fanout | Liberty limits | none over (19 of 19 items) | signoff_clean1 |
+| Clock pin slew at typical | <= 150 ps | 98.7 ps worst | signoff_clean1 |
+| Static IR drop | <= 3% per rail | 0.17% VDD, 0.14% VSS, fed at the chip's strap crossings | signoff_clean1 |
+| DRC, LVS, routing, antennas | clean | 3 of 3, 11 of 11, 6 of 6, 1 of 1 items | signoff_clean1 |
+| Standard cells | planned 31,000, ceiling 62,000 | 53,880 at synthesis, 67,485 placed in the final layout | signoff_clean1 |
+| Die area of the frozen outline | <= 4,100,000 um2 | 4,099,600 um2 (2,854.08 x 1,436.40 um) | signoff_clean1 |
+| Utilization of the L core | 54% at the start | 54.2% after scan replacement, 55.9% placed | signoff_clean1 |
+| Hold buffers | < 8% of cell area | 3.41% (5,277 buffers) | signoff_clean1 |
+| Clock skew and insertion, clk | no limit set | skew 0.528 ns slow, 0.247 ns fast; insertion 2.66 to 3.18 ns slow, over 7,687 registers and 9 SRAM clock pins | signoff_clean1 |
+| Scan chains | 16, 15 on clk balanced | 15 of 511 to 512 flops on clk, 140 on pclk, all shifted through | signoff_clean1 |
+| Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn in 176,950 DEF instances, fillers included | signoff_clean1 |
+| Four-state reset simulation, final netlist | no unknown control output | 0 unknowns over 462 clk and 200 pclk edges | signoff_clean1 |
+| Power, workload at typical | none set | 107.7 mW | signoff_clean1 |
 
 The run names refer to `runs/runs.csv` and the records beside it.
-signoff_full4 is `signoff run signoff/aberration_corrector.toml -j 12
---record` whole, which also wrote `runs/signoff.csv`. own_checks_scaled is
-`make own-checks` on the same database, with the routed parasitics of the ECO
-stage. The clock skew has no limit in the specification, and the script was
-run with a bound of 1.0 ns. This is one flat level, so no flat timing across
-a hierarchy applies.
+signoff_clean1 is `make signoff` from an empty build folder: every stage, the
+ECO, the own checks (whose bounds are the specification's) and `signoff run
+signoff/aberration_corrector.toml -j 12 --record`, which wrote
+`runs/signoff.csv` equal to the committed file. Its record,
+`runs/signoff_clean1.rst`, compares it with signoff_full4 and places the
+worst setup and hold paths in the floorplan. The clock skew has no limit in
+the specification, and the script was run with a bound of 1.0 ns. This is one
+flat level, so no flat timing across a hierarchy applies.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. It contains the RTL frozen
+at commit 494f2ad, the flow, constraints and sign-off configuration that
+built and judged it, and the hand-off views that `make signoff` writes to
+`build/views/` (the integration notes list every file with its corner and
+mode). At that commit `make signoff` reused the stages of run signoff_clean1,
+whose inputs had not changed, and ran the own checks, the sign-off, the views,
+the notch test and the SDC test again (run release_v1). `signoff run
+signoff/aberration_corrector.toml --release` then passed with the release
+bars (run release_v1_bars):
+
+```
+RELEASE_V1_VERDICT
+RELEASE_V1_BARS_VERDICT
+```
+
+Since signoff_clean1 the release adds the corner-scaled SPEF and Liberty of
+each corner and mode, the stand-alone SDC of each mode and its test (run
+views_corners), a bench check that catches the configuration-request mutant
+(run mutants_survivors), and the flat-synthesis comparison of the size
+section (run flat_size1). What stays open is listed below.
 
 ## Closed and open
 
@@ -74,6 +102,10 @@ Closed:
 - Bit-exact reference model and generated vectors (`model/`, `tests/cases/`).
 - Full RTL at `MACS_PER_LANE` = 4, frozen at commit 494f2ad, and the
   self-checking testbench, with coverage and mutants in CI.
+- Cost of the synthesis setting: the flow's synthesis with the unit
+  boundaries flattened gives 4.0% less standard-cell area at the floorplan and
+  misses setup by 0.05 ns at placement (run flat_size1, `make flat-size`), so
+  the frozen outline keeps its size and no area is listed to recover.
 - Constraints for the `func` and `shift` modes and the flow SDC.
 - Cell-list filter and netlist check, with `sg13g2_mux4_1` withdrawn.
 - Flow from synthesis to GDS on the polygon L die: scripted macro and pin
@@ -133,8 +165,17 @@ Open:
 - The extra DRC rule decks of the kit were not run, and the global-route
   stage repairs design rules only; its hold repair is left to the ECO stage.
 - CI runs the flow through global placement; the full flow and the whole
-  sign-off take about two and a half hours on 8 cores and run by `make
-  signoff`.
+  sign-off take 2 h 13 min on 8 threads (run signoff_clean1) and run by
+  `make signoff`.
+- The stage hashes of the Makefile cover the flow SDC but not the files that
+  it sources (`constraints/func.sdc`, `common.tcl`, `crossings.tcl` and the
+  sign-off's `sdc.tcl`), so a change there reruns no stage. They also list
+  files by absolute path, so a checkout in another folder reruns every stage.
+  Release 1.0 reused the stages of signoff_clean1 across one such change, a
+  branch of `common.tcl` that only the views' model session takes.
+- With a random initial state (`+verilator+rand+reset`), the RTL assertion
+  `slot_not_missed` of the peak interpolator fires at 4 ns, before reset is
+  applied. The sign-off's bench runs start from zeros and do not show it.
 
 ## Testbench
 
