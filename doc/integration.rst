@@ -352,10 +352,13 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-The block signed off in run signoff_full4 (SIGNOFF PASS, both modes, every
-corner, DRC and LVS included). The views of section 2 were written from that
-database (run views_corners), and the pin and strap positions above are
-those of the final layout. The clock insertion delay of ``clk`` at
+This is release 1.0 (tag ``v1.0``). The block signed off in run
+signoff_clean1, a ``make signoff`` from an empty build folder (SIGNOFF PASS,
+both modes, every corner, DRC and LVS included), and again at the release
+commit with the release bars (runs release_v1 and release_v1_bars). The views
+of section 2 are those that ``make signoff`` wrote at the release commit from
+the signed-off database (run release_v1), and the pin and strap positions
+above are those of the final layout. The clock insertion delay of ``clk`` at
 the registers is 2.66 to 3.18 ns at the slow corner and 1.23 to 1.48 ns at the
 fast corner, with the SRAM clock pins at 2.87 to 2.97 ns and 1.34 to 1.35 ns.
 The worst hold slack inside the block is +0.033 ns at the fast corner, so the
