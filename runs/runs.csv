@@ -30,3 +30,6 @@ flat_size1,2026-12-23,b7816d6 (SYNTH_HIERARCHICAL=0 on the command line),detaile
 mutants_survivors,2026-12-23,1549d8d (RTL of 494f2ad),"bench, coverage and mutants",,,,,,,"signoff --only bench,coverage,mutants -j 3: bench 16 of 16, lines 99.4%, branches 99.0%, mutants 29 of 30 all and 19 of 20 control; test=reset_core catches the late configuration transfer start (in_ready at clk edge 6, expected 4); survivors 19 and 103 change no port; iteration_cycles 10236; 27.7 s of RTL simulation"
 views_corners,2026-12-23,9fcbe14 (ECO database of eco_scaled),hand-off views,0.359,,0.033,,,,"make write-views, notch-test and views-sdc-test on a copy of the signed-off database: SPEF per corner with capacitance x1.12 slow and x0.88 fast, func and shift Liberty at slow, typ and fast, models without port drivers, SDC per mode with fixed reference pins; every mode and corner equals signoff_full4 to 0.1 ps; SDC test passed (fast port path 17.5 ps under the views session, typ exact) with three bad inputs rejected; kit Liberty revision 0.1.4 gives hold -0.015 ns at fast"
 signoff_clean1,2026-12-23,b7816d6 (build/ empty),make signoff from a clean checkout,0.359,,0.033,0,0,1129780,"SIGNOFF PASS, 29 checks; every stage rebuilt to GDS with the ECO in 2 h 13 min; own checks pass (54.2%/55.9% utilization, cell list 0 withdrawn of 176,950, hold buffers 3.41%, skew 0.528/0.247 ns, four-state 0 unknowns, scan 16 chains); every figure equals signoff_full4, DEF and netlist byte-equal"
+release_v1,2026-12-23,20e0f9b (stages of signoff_clean1 reused),make signoff at the release commit,0.359,,0.033,0,0,1129780,"SIGNOFF PASS, 29 checks; own checks pass with the figures of signoff_clean1; control mutants 19 of 20; views written, notch test and views SDC test pass; 38 min"
+ci_trial_release,2026-12-23,5f82772,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed (model, cell list, four-state and scan shift with bad inputs, flow through global placement with its checks and signoff --early, floorplan check on a bad database, function checks)"
+release_v1_bars,2026-12-23,20e0f9b (database of release_v1),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS aberration_corrector: 30 passed; not applicable: frozen, rebuilt, levels, faults; record check compared every main figure with runs/signoff.csv; 23 min"

@@ -43,7 +43,7 @@ The targets and the measured results are given in the following table.
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 (`FIGURE iteration_cycles`) | signoff_clean1 |
 | Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; 24 of 24 gate-level items | signoff_clean1 |
 | Coverage of lines and branches | >= 90% | 99.4% and 99.0% | signoff_clean1 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | mutants_survivors |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release_v1 |
 | Equivalence and RTL comparison | proved | 6 of 6 and 6 of 6 items | signoff_clean1 |
 | Slew, capacitance, fanout | Liberty limits | none over (19 of 19 items) | signoff_clean1 |
 | Clock pin slew at typical | <= 150 ps | 98.7 ps worst | signoff_clean1 |
@@ -71,7 +71,8 @@ flat level, so no flat timing across a hierarchy applies.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, tagged `v1.0`. It contains the RTL frozen
+Release 1.0 is commit 20e0f9b, tagged `v1.0`; this section and the records
+of its runs were added in the commits after it, which change documents only. It contains the RTL frozen
 at commit 494f2ad, the flow, constraints and sign-off configuration that
 built and judged it, and the hand-off views that `make signoff` writes to
 `build/views/` (the integration notes list every file with its corner and
@@ -82,8 +83,8 @@ signoff/aberration_corrector.toml --release` then passed with the release
 bars (run release_v1_bars):
 
 ```
-RELEASE_V1_VERDICT
-RELEASE_V1_BARS_VERDICT
+SIGNOFF PASS aberration_corrector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
 Since signoff_clean1 the release adds the corner-scaled SPEF and Liberty of
