@@ -55,24 +55,55 @@ config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") 
   /^\# -{20,}$$/ { ruled = !ruled; next } ruled { title = substr($$0, 3); next } \
   { keep = title == ""; for (i = 1; i <= count; i++) if (title ~ "^" wanted[i]) keep = 1; if (keep) print }' flow/config.mk
 
+# Constraint files that the flow SDC sources, and the sign-off's SDC helper,
+# which func.sdc sources from the sign-off's installation and which is hashed
+# by its content alone.
+CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
+SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
+
 INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py
-INPUTS_synth     = $(VERILOG_FILES) $(SDC_FILE) $(KIT_DIR)/*
-INPUTS_floorplan = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(HOOKS_floorplan)
-INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/connect_supplies.tcl
-INPUTS_place     = $(RESULTS)/3_3_place_gp.odb flow/connect_supplies.tcl flow/scan_stitch.tcl
-INPUTS_cts       = $(RESULTS)/3_place.odb $(SDC_FILE) flow/cts_repair.tcl flow/clock_balance.tcl
-INPUTS_grt       = $(RESULTS)/4_cts.odb flow/global_route.tcl flow/route_repair.tcl
-INPUTS_route     = $(RESULTS)/5_1_grt.odb
-INPUTS_final     = $(RESULTS)/5_route.odb flow/final_report.tcl
-INPUTS_eco       = $(RESULTS)/6_final.odb flow/eco.tcl flow/final_report.tcl
+INPUTS_synth     = $(VERILOG_FILES) $(CONSTRAINTS) $(KIT_DIR)/*
+INPUTS_floorplan = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(CONSTRAINTS) $(HOOKS_floorplan)
+INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/connect_supplies.tcl
+INPUTS_place     = $(RESULTS)/3_3_place_gp.odb $(CONSTRAINTS) flow/connect_supplies.tcl flow/scan_stitch.tcl
+INPUTS_cts       = $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/cts_repair.tcl flow/clock_balance.tcl
+INPUTS_grt       = $(RESULTS)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl flow/route_repair.tcl
+INPUTS_route     = $(RESULTS)/5_1_grt.odb $(CONSTRAINTS)
+INPUTS_final     = $(RESULTS)/5_route.odb $(CONSTRAINTS) flow/final_report.tcl
+INPUTS_eco       = $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/eco.tcl flow/final_report.tcl scripts/scale_spef.py
 INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
                    scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
                    constraints/crossings.tcl
 
+# stages whose sessions read the SDC, and so the sign-off's helper
+READS_SDC := synth floorplan gplace place cts grt route final eco views
+
+# The hash lists each input by its path relative to the checkout, so that a
+# checkout in another folder, with build/ at the same results, reuses them.
+stage_sum = { cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(INPUTS_$(1))) \
+  $(if $(filter $(1),$(READS_SDC)),&& sha256sum < $(SIGNOFF_SDC) | sed 's|-$$|sign-off sdc.tcl|') \
+  $(if $(CONFIG_$(1)),&& $(call config_lines,$(CONFIG_$(1))) | sha256sum); }
+
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(INPUTS_$*) $(if $(CONFIG_$*),; $(call config_lines,$(CONFIG_$*)) | sha256sum); } > $@.new
+	@$(call stage_sum,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Lists the stages whose inputs changed since they last ran, without running
+# or touching any: a later stage that reads an earlier one's result changes
+# with it once that one reruns.
+STAGES := kit synth floorplan gplace place cts grt route final eco views
+.PHONY: stale
+stale:
+	@for stage in $(STAGES); do \
+	  if [ ! -f $(STAMPS)/$$stage.done ]; then echo "stale $$stage: never ran"; \
+	  elif ! $(MAKE) -s --no-print-directory print-sum-$$stage | cmp -s - $(STAMPS)/$$stage.sum; then \
+	    echo "stale $$stage: inputs changed"; \
+	  else echo "current $$stage"; fi; \
+	done
+
+print-sum-%:
+	@$(call stage_sum,$*)
 
 $(STAMPS)/synth.sum:     $(STAMPS)/kit.done
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
@@ -107,13 +138,14 @@ $(STAMPS)/kit.done: $(STAMPS)/kit.sum
 # ORFS reads a copy of the SDC from the results folder, where the files that
 # it sources are missing, and later its own rewrite, whose exceptions still
 # name the flops that scan replacement removed. Both are replaced by a line
-# that sources the original. 1_synth.v is the netlist name that the sign-off
-# reads.
-source_sdc = echo "source $(SDC_FILE)" > $(RESULTS)/$(1)
+# that sources the original through CONSTRAINTS_SDC, which flow/config.mk
+# exports, so that no result holds the checkout's path. 1_synth.v is the
+# netlist name that the sign-off reads.
+source_sdc = echo 'source $$::env(CONSTRAINTS_SDC)' > $(RESULTS)/$(1)
 
 # From the tree on, the line also sets the flag that takes port budgets
 # against the mean register arrival.
-source_sdc_tree = printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_FILE) > $(RESULTS)/$(1)
+source_sdc_tree = printf 'set ::clock_tree_built 1\nsource $$::env(CONSTRAINTS_SDC)\n' > $(RESULTS)/$(1)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys

@@ -471,10 +471,23 @@ module beam_reformer (
     end
   end
 
+`ifndef SYNTHESIS
+  // The check starts at the first core reset and is held off while it is
+  // asserted: before it, a random initial state (as a simulator's random
+  // reset gives) is no state that the design can reach.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pair_sum && reload_sum) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && pair_sum && reload_sum) begin
       reload_after_move : assert (!block_unmoved);
     end
   end
+`endif
 
 endmodule

@@ -50,9 +50,13 @@ def default_platform():
     return Path(flow_home) / "platforms" / "ihp-sg13g2"
 
 
-def source_views(platform):
-    views = {f"sg13g2_stdcell_{corner}.lib": platform / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CORNERS}
-    views["sg13g2_stdcell.lef"] = platform / "lef" / "sg13g2_stdcell.lef"
+def source_views(platform, liberty=None):
+    """The platform's Liberty and LEF, or with liberty set only the Liberty
+    files of that folder (such as another revision in the kit)."""
+    folder = liberty or platform / "lib"
+    views = {f"sg13g2_stdcell_{corner}.lib": folder / f"sg13g2_stdcell_{corner}.lib" for corner in CORNERS}
+    if liberty is None:
+        views["sg13g2_stdcell.lef"] = platform / "lef" / "sg13g2_stdcell.lef"
     missing = [str(path) for path in views.values() if not path.is_file()]
     if missing:
         raise CellListError("missing kit views: " + ", ".join(missing))
@@ -213,9 +217,14 @@ exit 0
 # Main
 # ----------------------------------------------------------------------------
 
-def apply(output, table, platform):
+def liberty_revision(text):
+    found = re.search(r'revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"', text)
+    return found.group(1) if found else "unknown"
+
+
+def apply(output, table, platform, liberty=None):
     withdrawn = read_withdrawn(table)
-    views = source_views(platform)
+    views = source_views(platform, liberty)
     output.mkdir(parents=True, exist_ok=True)
     staging = Path(tempfile.mkdtemp(prefix=".cell_list_", dir=output))
     try:
@@ -234,7 +243,8 @@ def apply(output, table, platform):
                     raise CellListError(f"filtered {name} still holds a withdrawn cell")
                 (staging / name).write_text(filtered)
                 check_lef(staging / name, platform / "lef" / "sg13g2_tech.lef", total - len(withdrawn), staging)
-            print(f"{name:40s} {total:3d} cells, {total - len(withdrawn):3d} kept")
+            revision = f", revision {liberty_revision(text)}" if name.endswith(".lib") else ""
+            print(f"{name:40s} {total:3d} cells, {total - len(withdrawn):3d} kept{revision}")
 
         dont_use = "# Written by scripts/apply_cell_list.py from flow/withdrawn_cells.txt\n" + "\n".join(withdrawn) + "\n"
         (staging / "dont_use.txt").write_text(dont_use)
@@ -243,7 +253,7 @@ def apply(output, table, platform):
             os.replace(staging / name, output / name)
     finally:
         shutil.rmtree(staging, ignore_errors=True)
-    print(f"{len(withdrawn)} withdrawn cells removed from {len(views)} views of {platform}, written to {output}")
+    print(f"{len(withdrawn)} withdrawn cells removed from {len(views)} views of {liberty or platform}, written to {output}")
 
 
 def main():
@@ -251,9 +261,11 @@ def main():
     parser.add_argument("output", type=Path, help="folder for the filtered views, such as build/kit")
     parser.add_argument("--list", type=Path, default=DEFAULT_LIST, help="withdrawn-cell table")
     parser.add_argument("--platform", type=Path, help="ORFS platform folder (default $FLOW_HOME/platforms/ihp-sg13g2)")
+    parser.add_argument("--liberty", type=Path,
+                        help="write only the Liberty files of this folder, such as the kit's own revision")
     arguments = parser.parse_args()
     try:
-        apply(arguments.output, arguments.list, arguments.platform or default_platform())
+        apply(arguments.output, arguments.list, arguments.platform or default_platform(), arguments.liberty)
     except (CellListError, OSError) as error:
         print(f"apply_cell_list: {error}", file=sys.stderr)
         return 1

@@ -101,3 +101,16 @@ reason = "held status bus, loaded only at a transfer start and captured after th
 # deck alone.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Bench from a random initial state
+# ----------------------------------------------------------------------------
+
+# The reset tests of the specification again on the RTL, with every register
+# and memory of the design and the bench at a random value before the first
+# reset (Verilator's random reset), as gate-level simulation starts. The
+# twelve runs of design.json start from zeros.
+[[extra_bench]]
+top      = "aberration_corrector_tb"
+files    = ["tb/aberration_corrector_tb.sv"]
+plusargs = ["+test=reset_core +verilator+rand+reset+2", "+test=reset_both +seed=1 +verilator+rand+reset+2"]
