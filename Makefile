@@ -12,8 +12,15 @@ NUM_CORES   := 8
 
 WORK_HOME   ?= $(CURDIR)/build/flow
 KIT_DIR     ?= $(CURDIR)/build/kit
+PDK_ROOT    ?= /opt/pdk
+
+# the kit's own standard-cell Liberty (revision 0.1.4), which the library ECO
+# closes on, and its run-time copies without the withdrawn cells
+KIT_LIBERTY_0P1P4 ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_0P1P4         ?= $(CURDIR)/build/kit_0p1p4
 RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
+LIBECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/libeco
 OBJECTS     := $(WORK_HOME)/objects/ihp-sg13g2/$(DESIGN)/base
 STAMPS      := $(WORK_HOME)/stamps
 
@@ -63,7 +70,7 @@ SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 
 INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py
 INPUTS_synth     = $(VERILOG_FILES) $(CONSTRAINTS) $(KIT_DIR)/*
-INPUTS_floorplan = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(CONSTRAINTS) $(HOOKS_floorplan)
+INPUTS_floorplan = $(RESULTS)/1_synth.sdc $(CONSTRAINTS) $(HOOKS_floorplan)
 INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/connect_supplies.tcl
 INPUTS_place     = $(RESULTS)/3_3_place_gp.odb $(CONSTRAINTS) flow/connect_supplies.tcl flow/scan_stitch.tcl
 INPUTS_cts       = $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/cts_repair.tcl flow/clock_balance.tcl
@@ -71,16 +78,26 @@ INPUTS_grt       = $(RESULTS)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl flo
 INPUTS_route     = $(RESULTS)/5_1_grt.odb $(CONSTRAINTS)
 INPUTS_final     = $(RESULTS)/5_route.odb $(CONSTRAINTS) flow/final_report.tcl
 INPUTS_eco       = $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/eco.tcl flow/final_report.tcl scripts/scale_spef.py
-INPUTS_views     = $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
+INPUTS_views     = $(LIBECO_RESULTS)/6_final.odb $(LIBECO_RESULTS)/6_final.gds $(KIT_0P1P4)/* $(KIT_DIR)/* flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
                    scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
                    constraints/crossings.tcl
 
+INPUTS_kit0p1p4  = flow/withdrawn_cells.txt scripts/apply_cell_list.py $(wildcard $(KIT_LIBERTY_0P1P4)/sg13g2_stdcell_*.lib)
+INPUTS_libeco    = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_after.spef $(CONSTRAINTS) flow/lib_eco.tcl \
+                   scripts/scale_spef.py $(KIT_0P1P4)/* $(KIT_DIR)/*
+
 # stages whose sessions read the SDC, and so the sign-off's helper
-READS_SDC := synth floorplan gplace place cts grt route final eco views
+READS_SDC := synth floorplan gplace place cts grt route final eco libeco views
 
 # The hash lists each input by its path relative to the checkout, so that a
 # checkout in another folder, with build/ at the same results, reuses them.
+# The synthesized netlist is hashed without its source attributes, which name
+# the checkout's folder.
+NETLIST_SUM_floorplan = $(RESULTS)/1_2_yosys.v
+strip_src := sed '/[(][*] src = /d'
+
 stage_sum = { cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(INPUTS_$(1))) \
+  $(if $(NETLIST_SUM_$(1)),&& $(strip_src) $(NETLIST_SUM_$(1)) | sha256sum | sed 's|-$$|$(patsubst $(CURDIR)/%,%,$(NETLIST_SUM_$(1))) without src|') \
   $(if $(filter $(1),$(READS_SDC)),&& sha256sum < $(SIGNOFF_SDC) | sed 's|-$$|sign-off sdc.tcl|') \
   $(if $(CONFIG_$(1)),&& $(call config_lines,$(CONFIG_$(1))) | sha256sum); }
 
@@ -92,7 +109,7 @@ $(STAMPS)/%.sum: FORCE
 # Lists the stages whose inputs changed since they last ran, without running
 # or touching any: a later stage that reads an earlier one's result changes
 # with it once that one reruns.
-STAGES := kit synth floorplan gplace place cts grt route final eco views
+STAGES := kit synth floorplan gplace place cts grt route final eco views kit0p1p4 libeco
 .PHONY: stale
 stale:
 	@for stage in $(STAGES); do \
@@ -114,7 +131,8 @@ $(STAMPS)/grt.sum:       $(STAMPS)/cts.done
 $(STAMPS)/route.sum:     $(STAMPS)/grt.done
 $(STAMPS)/final.sum:     $(STAMPS)/route.done
 $(STAMPS)/eco.sum:       $(STAMPS)/final.done
-$(STAMPS)/views.sum:     $(STAMPS)/eco.done
+$(STAMPS)/views.sum:     $(STAMPS)/libeco.done
+$(STAMPS)/libeco.sum:    $(STAMPS)/eco.done $(STAMPS)/kit0p1p4.done
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -201,56 +219,129 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Library ECO: the release database on the kit's Liberty 0.1.4
+# ----------------------------------------------------------------------------
+
+# Run-time copies of the kit's 0.1.4 Liberty without the withdrawn cells, by
+# the same script and table as build/kit.
+kit-0p1p4: $(STAMPS)/kit0p1p4.done
+
+$(STAMPS)/kit0p1p4.done: $(STAMPS)/kit0p1p4.sum
+	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_0P1P4) --liberty $(KIT_LIBERTY_0P1P4)
+	touch $@
+
+# The ECO starts from the release database and writes the variant libeco
+# beside it, never the release's results. It times six corners at once: the
+# kit's three from the 0.1.4 copies and the same three from the flow's 0.1.3
+# copies, each with the SRAMs' views of its corner.
+SRAM_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+corner_libs = $(1)/sg13g2_stdcell_$(2).lib $(foreach cell,$(SRAM_CELLS),$(SRAM_LIB)/$(cell)_$(3).lib)
+
+LIBECO_CORNERS = \
+  CORNERS="slow typ fast slow_0p1p3 typ_0p1p3 fast_0p1p3" \
+  SLOW_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),slow_1p08V_125C,slow_1p08V_125C)" \
+  TYP_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),typ_1p20V_25C,typ_1p20V_25C)" \
+  FAST_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),fast_1p32V_m40C,fast_1p32V_m55C)" \
+  SLOW_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),slow_1p08V_125C,slow_1p08V_125C)" \
+  TYP_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),typ_1p20V_25C,typ_1p20V_25C)" \
+  FAST_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),fast_1p32V_m40C,fast_1p32V_m55C)"
+
+.PHONY: kit-0p1p4 lib-eco
+lib-eco: $(STAMPS)/libeco.done
+
+# Rounds of repair, route and extraction, a session each, until one ends with
+# the targets met (flow/lib_eco.tcl writes 8_libeco_closed); three at most.
+LIBECO_ROUNDS := 1 2 3
+
+$(STAMPS)/libeco.done: $(STAMPS)/libeco.sum
+	rm -rf $(LIBECO_RESULTS)
+	mkdir -p $(LIBECO_RESULTS)
+	printf 'set ::clock_tree_built 1\nsource $$::env(CONSTRAINTS_SDC)\n' > $(LIBECO_RESULTS)/6_final.sdc
+	for round in $(LIBECO_ROUNDS); do \
+	  $(ORFS) FLOW_VARIANT=libeco $(LIBECO_CORNERS) LIBECO_ROUND=$$round \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lib_eco.tcl RUN_LOG_NAME_STEM=8_libeco_round$$round; \
+	  if [ -f $(LIBECO_RESULTS)/8_libeco_closed ]; then break; fi; \
+	done
+	test -f $(LIBECO_RESULTS)/8_libeco_closed || { echo "lib-eco: targets not met in $(words $(LIBECO_ROUNDS)) rounds"; exit 1; }
+	cat $(LIBECO_RESULTS)/8_libeco_closed
+	$(ORFS) FLOW_VARIANT=libeco do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The database and settings can be named on the command line, so that views
-# can be written from a copy while the flow rewrites its results.
-VIEWS       ?= $(CURDIR)/build/views
-VIEWS_LOG   ?= $(CURDIR)/build/views_log
-VIEWS_ODB   ?= $(ECO_RESULTS)/6_final.odb
+# Views of the library ECO's database, once for each standard-cell Liberty
+# revision, each set complete in a folder of its own: build/views/lib_0p1p4
+# (the kit's revision, which the ECO closed on) and build/views/lib_0p1p3
+# (the flow platform's, which release 1.0 was closed on). The database and
+# settings can be named on the command line, so that views can be written
+# from a copy while the flow rewrites its results.
+VIEWS_ROOT  ?= $(CURDIR)/build/views
+VIEWS       ?= $(VIEWS_ROOT)/lib_0p1p4
+VIEWS_LOG   ?= $(VIEWS)_log
+VIEWS_ODB   ?= $(LIBECO_RESULTS)/6_final.odb
+VIEWS_GDS   ?= $(LIBECO_RESULTS)/6_final.gds
 VIEWS_VARS  ?= $(OBJECTS)/vars.tcl
 VIEWS_SYNTH ?= $(RESULTS)/1_synth.v
+REVISIONS   := 0p1p4 0p1p3
+liberty_dir  = $(if $(filter 0p1p4,$(1)),$(KIT_0P1P4),$(KIT_DIR))
 
 .PHONY: write-views notch-test views-sdc-test
 
+# The two revisions are written side by side, four threads each.
 $(STAMPS)/views.done: $(STAMPS)/views.sum
 	$(ORFS) vars
-	$(MAKE) --no-print-directory write-views
+	mkdir -p $(VIEWS_ROOT)
+	$(foreach revision,$(REVISIONS),( $(MAKE) --no-print-directory write-views NUM_CORES=4 \
+	  VIEWS=$(VIEWS_ROOT)/lib_$(revision) LIBERTY_DIR=$(call liberty_dir,$(revision)) \
+	  > $(VIEWS_ROOT)/lib_$(revision).log 2>&1; echo $$? > $(VIEWS_ROOT)/lib_$(revision).status ) & ) wait
+	$(foreach revision,$(REVISIONS),grep -h "^VIEWS" $(VIEWS_ROOT)/lib_$(revision).log; \
+	  test "$$(cat $(VIEWS_ROOT)/lib_$(revision).status)" = 0;)
 	touch $@
 
 # One session a corner and mode, because with several corners loaded the
 # fast model takes the slow clock-to-output, and one for the timing model
 # apart, because its constraints leave the port drivers out. The timing
 # session of func writes the corner's SPEF, which the others read, and at
-# typ the netlist, each mode's SDC and the abstract.
+# typ the netlist, each mode's SDC and the abstract. LIBERTY_DIR names the
+# folder of the standard-cell Liberty.
 write-views:
-	rm -f $(VIEWS)/$(DESIGN)* $(VIEWS_LOG)/*.log
+	test -n "$(LIBERTY_DIR)"
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(VIEWS_LOG)
 	for corner in slow typ fast; do \
 	  for session in timing:func timing:shift model:func model:shift; do \
 	    role=$${session%:*}; mode=$${session#*:}; \
 	    DESIGN_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
-	      VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ROLE=$$role \
-	      $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log; \
+	      LIBERTY_DIR=$(LIBERTY_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_ROLE=$$role \
+	      $(OPENROAD) flow/views.tcl > $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^VIEWS $$role" $(VIEWS_LOG)/$${role}_$${mode}_$$corner.log; \
 	  done; \
 	done
 	cp $(VIEWS_SYNTH) $(VIEWS)/$(DESIGN)_synth.v
+	cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN).gds
 
 # abstract in a test floorplan with a macro in the notch, then three bad inputs
 NOTCH_WORK ?= $(CURDIR)/build/notch
 
 notch-test:
+	cmp $(VIEWS_ROOT)/lib_0p1p4/$(DESIGN).lef $(VIEWS_ROOT)/lib_0p1p3/$(DESIGN).lef
 	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
-	  bash tests/notch/run_notch.sh $(VIEWS)/$(DESIGN).lef $(NOTCH_WORK)
+	  bash tests/notch/run_notch.sh $(VIEWS_ROOT)/lib_0p1p4/$(DESIGN).lef $(NOTCH_WORK)
 
 # each mode's SDC in plain OpenSTA on the netlist and SPEF of the views,
-# against the slack of the views sessions, then three bad inputs
+# against the slack of the views sessions, then three bad inputs; for each
+# revision with its own Liberty
 VIEWS_SDC_WORK ?= $(CURDIR)/build/views_sdc
 
 views-sdc-test:
-	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
-	  $(PYTHON_EXE) tests/views_sdc/run_views_sdc.py $(VIEWS) $(VIEWS_LOG) $(VIEWS_SDC_WORK) --threads $(NUM_CORES)
+	$(foreach revision,$(REVISIONS),LIBERTY_DIR=$(call liberty_dir,$(revision)) \
+	  FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) tests/views_sdc/run_views_sdc.py \
+	  $(VIEWS_ROOT)/lib_$(revision) $(VIEWS_ROOT)/lib_$(revision)_log $(VIEWS_SDC_WORK)/lib_$(revision) \
+	  --threads $(NUM_CORES);)
 
 # ----------------------------------------------------------------------------
 # CI
@@ -333,28 +424,53 @@ power-sources: $(STAMPS)/eco.done
 	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
-# own checks on the final netlist and database
-.PHONY: own-checks signoff
+# Own checks on a final netlist and database: cell list, hold-buffer share,
+# clock skew and insertion on that database's extracted parasitics scaled for
+# each corner, four-state and scan shift. The clock report runs once for each
+# Liberty folder given.
+OWN_CHECKS := $(CURDIR)/build/own_checks
+
+define own_checks
+	$(PYTHON_EXE) scripts/check_cell_list.py $(1)/6_final.v --def $(1)/6_final.def
+	DESIGN_ODB=$(1)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
+	$(foreach kit,$(4),DESIGN_ODB=$(1)/6_final.odb SKEW_LIMIT_NS=1.0 KIT_DIR=$(kit) \
+	  SPEF_SLOW=$(2) SPEF_FAST=$(3) $(OPENROAD) scripts/clock_report.tcl;)
+	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(1)/6_final.v
+	$(PYTHON_EXE) scripts/scan_shift.py $(1)/6_final.v
+endef
+
+# release database: its final extraction scaled here as the ECO stage scales
+.PHONY: own-checks own-checks-eco signoff
 own-checks: $(STAMPS)/eco.done
-	$(PYTHON_EXE) scripts/check_cell_list.py $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/hold_share.tcl
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SKEW_LIMIT_NS=1.0 \
-	  SPEF_SLOW=$(ECO_RESULTS)/7_eco_after.spef SPEF_FAST=$(ECO_RESULTS)/7_eco_after.spef \
-	  $(OPENROAD) scripts/clock_report.tcl
-	$(PYTHON_EXE) tests/fourstate/run_fourstate.py $(ECO_RESULTS)/6_final.v
-	$(PYTHON_EXE) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v
+	mkdir -p $(OWN_CHECKS)
+	$(PYTHON_EXE) scripts/scale_spef.py $(ECO_RESULTS)/7_eco_after.spef $(OWN_CHECKS)/release_slow.spef 1.12
+	$(PYTHON_EXE) scripts/scale_spef.py $(ECO_RESULTS)/7_eco_after.spef $(OWN_CHECKS)/release_fast.spef 0.88
+	$(call own_checks,$(ECO_RESULTS),$(OWN_CHECKS)/release_slow.spef,$(OWN_CHECKS)/release_fast.spef,$(KIT_DIR))
 
-# Whole sign-off from a clean checkout: every stage, the ECO, the own checks,
-# then the hand-off views of the database that was judged. The sign-off runs
-# first, so that its verdict comes whatever the views do. The views follow
-# even when it fails, because a hand-off then goes on from the best routed
-# database, and the target fails if either fails.
+# library ECO database: the scaled files that its stage wrote, both revisions
+own-checks-eco: $(STAMPS)/libeco.done
+	$(call own_checks,$(LIBECO_RESULTS),$(LIBECO_RESULTS)/8_libeco_after_slow.spef,$(LIBECO_RESULTS)/8_libeco_after_fast.spef,$(KIT_0P1P4) $(KIT_DIR))
+
+# Whole sign-off from a clean checkout: every stage, the release's ECO and
+# the library ECO, the own checks of both databases, then three sign-offs
+# side by side (the release configuration on the release database, the ECO
+# configuration on the ECO database with Liberty 0.1.4 and 0.1.3), then the
+# hand-off views of the ECO database in both revisions and their tests. The
+# views follow even when a sign-off fails, because a hand-off then goes on
+# from the best routed database, and the target fails if any part fails.
 # The sub-makes stand on lines of their own, so that make -n prints the
-# sign-off command instead of running it.
-SIGNOFF_STATUS := $(WORK_HOME)/signoff.status
+# sign-off commands instead of running them.
+SIGNOFF_LOGS := $(WORK_HOME)/signoff_logs
+SIGNOFF_RUNS := release:signoff/$(DESIGN).toml \
+                eco-0p1p4:signoff/$(DESIGN)_eco.toml \
+                eco-0p1p3:signoff/$(DESIGN)_eco.toml@-D@revision=0p1p3
 
-signoff: power-sources own-checks
-	status=0; signoff run signoff/$(DESIGN).toml -j 12 --record || status=$$?; echo $$status > $(SIGNOFF_STATUS)
+signoff: power-sources own-checks own-checks-eco
+	mkdir -p $(SIGNOFF_LOGS)
+	$(foreach run,$(SIGNOFF_RUNS),( signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 5 --record \
+	  > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status ) & ) wait
+	$(foreach run,$(SIGNOFF_RUNS),tail -n 1 $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log;)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory notch-test views-sdc-test
-	exit $$(cat $(SIGNOFF_STATUS))
+	$(foreach run,$(SIGNOFF_RUNS),test "$$(cat $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status)" = 0;)

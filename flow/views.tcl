@@ -19,8 +19,12 @@ set start    [clock seconds]
 # ----------------------------------------------------------------------------
 
 # Only this corner's Liberty is loaded, because with several the fast model
-# takes the slow clock-to-output.
-foreach library [flow_setting $settings [string toupper $corner]_LIB_FILES] {
+# takes the slow clock-to-output. LIBERTY_DIR names the standard-cell
+# revision (scripts/flow_settings.tcl).
+foreach library [corner_libraries $settings $corner] {
+  if { [string match sg13g2_stdcell_* [file tail $library]] } {
+    puts "VIEWS liberty [file tail $library] revision [liberty_revision $library]"
+  }
   read_liberty $library
 }
 read_db $::env(DESIGN_ODB)

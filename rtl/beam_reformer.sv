@@ -470,11 +470,17 @@ module beam_reformer (
       block_unmoved <= 1'b0;
     end
   end
-
-`ifndef SYNTHESIS
-  // The check starts at the first core reset and is held off while it is
-  // asserted: before it, a random initial state (as a simulator's random
-  // reset gives) is no state that the design can reach.
+`ifdef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && pair_sum && reload_sum) begin
+      reload_after_move : assert (!block_unmoved);
+    end
+  end
+`else
+  // In simulation the check counts from the first core reset: before it, a
+  // random initial state (as a simulator's random reset gives) is no state
+  // of the design. Synthesis reads the check as it was, so that its netlist
+  // stays the release's.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin

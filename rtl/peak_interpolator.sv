@@ -242,11 +242,22 @@ module peak_interpolator (
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-
-`ifndef SYNTHESIS
-  // The checks start at the first core reset and are held off while it is
-  // asserted: before it, a random initial state (as a simulator's random
-  // reset gives) is no state that the design can reach.
+`ifdef SYNTHESIS
+  // A lane keeps its peak until the walk of its next channel, about one pass
+  // later. The eight reads of a slot must fit in that window.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == SELECT)) begin
+      peak_still_held : assert (lane_valid[lane]);
+    end
+    if (rst_n && peak_ready) begin
+      slot_not_missed : assert (state == IDLE);
+    end
+  end
+`else
+  // In simulation the checks count from the first core reset: before it, a
+  // random initial state (as a simulator's random reset gives) is no state
+  // of the design. Synthesis reads the checks as they were, so that its
+  // netlist stays the release's.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ set corner   $::env(SDC_CORNER)
 # Netlist, Liberty and parasitics
 # ----------------------------------------------------------------------------
 
-foreach library [flow_setting $settings [string toupper $corner]_LIB_FILES] {
+foreach library [corner_libraries $settings $corner] {
   read_liberty $library
 }
 read_verilog $::env(SDC_NETLIST)
