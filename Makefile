@@ -260,7 +260,7 @@ $(STAMPS)/libeco.done: $(STAMPS)/libeco.sum
 	printf 'set ::clock_tree_built 1\nsource $$::env(CONSTRAINTS_SDC)\n' > $(LIBECO_RESULTS)/6_final.sdc
 	for round in $(LIBECO_ROUNDS); do \
 	  $(ORFS) FLOW_VARIANT=libeco $(LIBECO_CORNERS) LIBECO_ROUND=$$round \
-	    run RUN_SCRIPT=$(CURDIR)/flow/lib_eco.tcl RUN_LOG_NAME_STEM=8_libeco_round$$round; \
+	    run RUN_SCRIPT=$(CURDIR)/flow/lib_eco.tcl RUN_LOG_NAME_STEM=8_libeco_round$$round || exit 1; \
 	  if [ -f $(LIBECO_RESULTS)/8_libeco_closed ]; then break; fi; \
 	done
 	test -f $(LIBECO_RESULTS)/8_libeco_closed || { echo "lib-eco: targets not met in $(words $(LIBECO_ROUNDS)) rounds"; exit 1; }
