@@ -474,3 +474,14 @@ signoff: power-sources own-checks own-checks-eco
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory notch-test views-sdc-test
 	$(foreach run,$(SIGNOFF_RUNS),test "$$(cat $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status)" = 0;)
+	$(MAKE) --no-print-directory record-rows
+
+# The three runs record side by side into one file: each configuration must
+# have its rows there (RECORD_FILE names another file for a test).
+RECORD_FILE  ?= runs/signoff.csv
+RECORD_NAMES := $(DESIGN) $(DESIGN)_eco-0p1p4 $(DESIGN)_eco-0p1p3
+.PHONY: record-rows
+record-rows:
+	@for name in $(RECORD_NAMES); do \
+	  grep -q "^$$name," $(RECORD_FILE) || { echo "record-rows: no row of $$name in $(RECORD_FILE)"; exit 1; }; \
+	done; echo "record-rows: rows of $(RECORD_NAMES) in $(RECORD_FILE)"

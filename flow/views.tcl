@@ -104,12 +104,15 @@ if { $role eq "model" } {
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 
-# The SDC of each mode is written as read, with every port budget tied to
-# the register clock pin that at_mean_arrival chose at the typical corner,
-# so a reader needs no sign-off procedure.
+# The SDC of each mode and corner is written as read, with every port
+# budget tied to the register clock pin that at_mean_arrival chose at that
+# corner, so a reader needs no sign-off procedure and times each corner as
+# the sign-off does. One SDC for every corner cannot: no register lies near
+# the mean arrival at all three, and the one nearest at typ lies 26 ps from
+# it at fast with Liberty 0.1.4.
 set typical_timing [expr { $role eq "timing" && $corner eq "typ" }]
-if { $typical_timing } {
-  write_sdc -no_timestamp $folder/${design}_$mode.sdc
+if { $role eq "timing" } {
+  write_sdc -no_timestamp $folder/${design}_${mode}_$corner.sdc
 }
 if { $typical_timing && $mode eq "func" } {
   write_verilog -remove_cells [flow_setting $settings FILL_CELLS] $folder/$design.v

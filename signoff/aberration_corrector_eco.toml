@@ -8,17 +8,22 @@
 # else differs.
 #   signoff run signoff/aberration_corrector_eco.toml                      (0.1.4)
 #   signoff run signoff/aberration_corrector_eco.toml -D revision=0p1p3    (0.1.3)
+# The variable database names the flow variant judged: libeco, the ECO's
+# result, by default; -D database=eco times the release database with the
+# same corners, for the figures before the ECO (with --only, since the
+# frozen check then compares the release database with itself).
 include = ["signoff/aberration_corrector.limits.toml", "signoff/power_sources.toml",
            "signoff/aberration_corrector.common.toml", "signoff/corners_$revision.toml"]
 name    = "aberration_corrector_eco-$revision"
 
 [vars]
 revision = "0p1p4"
+database = "libeco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aberration_corrector/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/aberration_corrector/libeco/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/aberration_corrector/libeco/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/aberration_corrector/$database/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/aberration_corrector/$database/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Against the release database

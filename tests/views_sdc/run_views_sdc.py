@@ -16,12 +16,13 @@ CORNERS = ("slow", "typ", "fast")
 SCRIPT = Path(__file__).resolve().parent / "read_views_sdc.tcl"
 STA_SECONDS = 900
 
-# The SDC ties every port budget to the register that at_mean_arrival chose
-# at typ, where the slack must agree to the last digit. At slow and fast the
-# views session, like the sign-off, ties it to that corner's own choice, so
-# a port path may move by the offset of the typ register from the corner's
-# mean arrival (17.5 ps at fast in run views_corners).
-TOLERANCE_NS = {"slow": 0.020, "typ": 0.001, "fast": 0.020}
+# The SDC of each mode and corner ties every port budget to the register
+# that at_mean_arrival chose at that corner, as the views session and the
+# sign-off do, so the slack must agree to the last digit at every corner.
+# (With one SDC for all corners, tied to the typ choice, a port path moved
+# by the offset of that register from the corner's mean arrival: 25.7 ps at
+# fast with Liberty 0.1.4 in run signoff_1p1.)
+TOLERANCE_NS = {"slow": 0.001, "typ": 0.001, "fast": 0.001}
 
 VIEWS_LINE = re.compile(r"^VIEWS timing (\w+) (\w+) setup (\S+) hold (\S+) ")
 SLACK_LINE = re.compile(r"^SDC slack setup (\S+) hold (\S+)$")
@@ -91,7 +92,7 @@ def check(name, views, log_folder, mode, corner, work, threads, sdc=None, spef=N
     """Raises SdcMiss unless the SDC reads clean and gives the views session's slack."""
     netlist = views / f"{DESIGN}.v"
     spef = spef or views / f"{DESIGN}_{corner}.spef"
-    sdc = sdc or views / f"{DESIGN}_{mode}.sdc"
+    sdc = sdc or views / f"{DESIGN}_{mode}_{corner}.sdc"
     expected_setup, expected_hold = views_slack(name, log_folder, mode, corner)
     unconstrained, setup, hold = read_sdc(name, netlist, spef, sdc, corner, work, threads)
 
@@ -155,7 +156,7 @@ def main():
     # bad inputs, each of which must be rejected with its cause
     no_clock = arguments.work / "no_pclk.sdc"
     renamed_pin = arguments.work / "renamed_pin.sdc"
-    source = arguments.views / f"{DESIGN}_func.sdc"
+    source = arguments.views / f"{DESIGN}_func_typ.sdc"
     if source.is_file():
         without_clock(source, no_clock, "pclk")
         with_renamed_pin(source, renamed_pin)
