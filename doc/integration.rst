@@ -23,22 +23,25 @@ corrector: design specification).
 ================
 
 The views handed to the chip are listed in the following table. All except
-the cell-list files are written from the final routed database.
+the cell-list files are written from the final routed database, that of the
+library ECO (release 1.1), which closes the block on both revisions of the
+SG13G2 standard-cell Liberty (section 2.5).
 
 =============== ==================================================================================
 View            Content
 =============== ==================================================================================
-GDS             Final layout, with the SRAM layouts merged (``6_final.gds`` of the ECO stage)
+GDS             Final layout, with the SRAM layouts merged (``6_final.gds`` of the library ECO)
 LEF abstract    L-shaped abstract: the bounding box as SIZE with OVERLAP rectangles for the two
                 legs, signal pins on Metal3 and Metal4, VDD and VSS pins on TopMetal1,
                 obstructions on Metal1 to TopMetal1 cut to the L, nothing in the notch
 Liberty         Timing model of the block for each mode (func, shift) and corner (slow, typ,
-                fast), each from that corner's SPEF, with no driver on the inputs
+                fast), each from that corner's SPEF, with no driver on the inputs, once
+                for each standard-cell Liberty revision (0.1.4 and 0.1.3)
 Netlist         Final gate-level Verilog with the scan chains, without fill cells
 SPEF            Parasitics of the final database for each corner, with the corner's capacitance
-SDC             Constraints of each mode as the views session reads them, with every port
-                budget resolved to a fixed register clock pin, so that they read with the
-                netlist, Liberty and SPEF alone
+SDC             Constraints of each mode and corner as the views session reads them, with
+                every port budget resolved to a fixed register clock pin, so that they read
+                with the netlist, Liberty and SPEF alone
 Cell list       ``flow/withdrawn_cells.txt``, the table of withdrawn cells,
                 ``scripts/apply_cell_list.py``, which writes kit views without them, and
                 ``scripts/check_cell_list.py``, which fails on any withdrawn instance in a netlist
@@ -51,9 +54,15 @@ same approved list, so the chip flow should read the filtered views that
 2.1 Files
 ---------
 
-``make views`` writes the views to ``build/views/``, which holds the files
-given in the following table. The session logs go to ``build/views_log/``
-and are not handed over. ``make notch-test`` reads the abstract into a test
+``make views`` writes the views twice, once for each standard-cell Liberty
+revision: ``build/views/lib_0p1p4/`` with the kit's revision 0.1.4 and
+``build/views/lib_0p1p3/`` with revision 0.1.3, the flow platform's copy.
+Each folder is complete and holds the files given in the following table.
+The abstract, netlists, SPEF and GDS come from the same database and
+extraction in both; the Liberty models and the SDC files are timed with the
+folder's revision (section 2.5). The session logs go to
+``build/views/lib_0p1p4_log/`` and ``lib_0p1p3_log/`` and are not handed
+over. ``make notch-test`` reads the abstract into a test
 floorplan with a macro in the notch, and ``make views-sdc-test`` reads the
 SDC files (section 2.3). ``make signoff`` runs the sign-off first and then
 these three on the database that it judged, also when it fails, so that the
@@ -67,8 +76,13 @@ File                                       Corner Mode  Content
 ``aberration_corrector.lef``               any    any   L-shaped abstract
 ``aberration_corrector.v``                 any    any   Final netlist, without fill cells
 ``aberration_corrector_synth.v``           any    any   Synthesized netlist, before scan and layout
-``aberration_corrector_func.sdc``          any    func  Constraints of the func mode
-``aberration_corrector_shift.sdc``         any    shift Constraints of the shift mode
+``aberration_corrector_func_slow.sdc``     slow   func  Constraints of the func mode at slow
+``aberration_corrector_func_typ.sdc``      typ    func  Constraints of the func mode at typ
+``aberration_corrector_func_fast.sdc``     fast   func  Constraints of the func mode at fast
+``aberration_corrector_shift_slow.sdc``    slow   shift Constraints of the shift mode at slow
+``aberration_corrector_shift_typ.sdc``     typ    shift Constraints of the shift mode at typ
+``aberration_corrector_shift_fast.sdc``    fast   shift Constraints of the shift mode at fast
+``aberration_corrector.gds``               any    any   Final layout
 ``aberration_corrector_slow.spef``         slow   any   Parasitics, capacitance x 1.12
 ``aberration_corrector_typ.spef``          typ    any   Parasitics, nominal
 ``aberration_corrector_fast.spef``         fast   any   Parasitics, capacitance x 0.88
@@ -101,8 +115,8 @@ extraction rules, which hold one process corner. The typ SPEF carries them
 as extracted. The slow and fast files keep the resistance and scale every
 ground and coupling capacitance by 1.12 and 0.88, as the ECO stage reads the
 routed parasitics and as the sign-off times its corners. The wire
-capacitance of the three files is 489.77, 437.29 and 384.82 pF, the sign-off's
-figures at the same corners (run signoff_full4).
+capacitance of the sign-off's extraction of the same database at these
+corners is 490.64, 438.07 and 385.50 pF (run signoff_1p1).
 
 Each timing model is written by ``write_timing_model`` in a session that
 holds only its corner's Liberty and SPEF, because with several corners loaded
@@ -116,27 +130,43 @@ into the model's pin capacitance, so it is counted once.
 2.3 Constraints
 ---------------
 
-The SDC of each mode is written by ``write_sdc`` in the typ session of that
-mode, after the SPEF and then the mode's SDC of ``constraints/`` are read, in
-the order in which the sign-off reads them. It holds the clocks, uncertainty,
+The SDC of each mode and corner is written by ``write_sdc`` in the timing
+session of that mode and corner, after the SPEF and then the mode's SDC of
+``constraints/`` are read, in the order in which the sign-off reads them. It holds the clocks, uncertainty,
 derates, case analysis, drivers, loads, port delays and the bounds of the
 crossings, expanded to the ports, pins and cells of the final netlist. The
 committed SDC takes each port budget against the mean clock arrival at the
-block's registers (section 7). The written SDC ties it to the register clock
-pin nearest that mean at typ, ``reformer/bank_sample[2].current_word[1]$_DFF_P_/CLK``
-for ``clk`` and ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK`` for ``pclk``, by
-``-reference_pin``. The hand-off SDC therefore needs no procedure of the
-sign-off tool. ``constraints/*.sdc`` remain the constraints of the block's own
+block's registers (section 7). Each written SDC ties it, by
+``-reference_pin``, to the register clock pin nearest that mean at its own
+corner, as the sign-off does when it times that corner. The pins are given in
+the following table (run signoff_1p1).
+
+======== ====== =========================================================== ===========================================
+Revision Corner ``clk``                                                     ``pclk``
+======== ====== =========================================================== ===========================================
+0.1.4    slow   ``lane[2].correlator/mac[1].unit/sum[6]$_DFF_PN0_/CLK``     ``registers/prdata[16]$_DFFE_PN0P_/CLK``
+0.1.4    typ    ``reformer/bank_sample[1].previous_word[23]$_DFF_P_/CLK``   ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK``
+0.1.4    fast   ``lane[0].correlator/ending_base[0]$_DFFE_PN0P_/CLK``       ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
+0.1.3    slow   ``lane[2].correlator/mac[3].unit/product[4]$_DFF_PN0_/CLK`` ``registers/prdata[16]$_DFFE_PN0P_/CLK``
+0.1.3    typ    ``reformer/bank_sample[2].current_word[28]$_DFF_P_/CLK``    ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK``
+0.1.3    fast   ``lane[5].correlator/peak_value[9]$_DFFE_PN0P_/CLK``        ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
+======== ====== =========================================================== ===========================================
+
+The chip should read the SDC of each corner with that corner's Liberty and
+SPEF. One SDC for all corners does not reproduce the block's budgets: no
+register lies near the mean arrival of ``clk`` at all three corners (the best
+over all three lies 17 ps from it at slow), and with the typ SDC of Liberty
+0.1.4 the fast corner read 0.0257 ns less setup slack on a port path than the
+sign-off (run signoff_1p1, before the SDC was split by corner). The hand-off
+SDC therefore needs no procedure of the sign-off tool. ``constraints/*.sdc`` remain the constraints of the block's own
 flow and sign-off.
 
 ``make views-sdc-test`` reads each hand-off SDC in plain OpenSTA (``sta``)
 with the final netlist and each corner's SPEF and Liberty, standard cells and
 SRAMs. It fails on any warning or error, on an unconstrained endpoint
 (``check_setup -unconstrained_endpoints``), or on a worst setup or hold
-slack that differs from the views session's by more than 0.001 ns at typ or
-0.020 ns at slow and fast. At slow and fast the views session, like the
-sign-off, ties the budgets to that corner's own register nearest the mean, so
-a port path can move by the offset of the typ register from it. The test also
+slack that differs from the views session's by more than 0.001 ns at any
+corner, with each corner's SDC. It runs for both revisions. The test also
 shows that an SDC without ``pclk``, an SDC whose reference pin is renamed, and
 a missing SPEF are rejected.
 
@@ -145,45 +175,65 @@ a missing SPEF are rejected.
 
 The timing sessions of the views read the constraints as the sign-off reads
 them. Their worst slack, over every endpoint and over the paths from register
-to register (SRAMs included), is given against the sign-off's in the
-following table, in ns (runs views_corners and signoff_full4).
+to register (SRAMs included), is given in the following table for each
+revision, in ns (run signoff_1p1). Over every endpoint they equal the
+sign-off's figures of the same database and revision to the digits shown,
+and the SDC test read the same figures in plain OpenSTA.
 
-===== ====== =============== ============ =============== ============== =========== ==============
-Mode  Corner Setup, sign-off Setup, views Setup, internal Hold, sign-off Hold, views Hold, internal
-===== ====== =============== ============ =============== ============== =========== ==============
-func  slow   +0.359          +0.359       +0.359          +0.070         +0.070      +0.070
-func  typ    +2.639          +2.639       +3.539          +0.072         +0.072      +0.072
-func  fast   +3.318          +3.318       +5.361          +0.033         +0.033      +0.033
-shift slow   +7.434          +7.434       +7.434          +0.070         +0.070      +0.070
-shift typ    +7.935          +7.935       +7.935          +0.072         +0.072      +0.072
-shift fast   +8.216          +8.216       +8.216          +0.033         +0.033      +0.033
-===== ====== =============== ============ =============== ============== =========== ==============
+======== ===== ====== ======== =============== ======== ==============
+Revision Mode  Corner Setup    Setup, internal Hold     Hold, internal
+======== ===== ====== ======== =============== ======== ==============
+0.1.4    func  slow   +0.0156  +0.0156         +0.0788  +0.0788
+0.1.4    func  typ    +2.4453  +3.2984         +0.0588  +0.0588
+0.1.4    func  fast   +3.1841  +5.1489         +0.0134  +0.0134
+0.1.4    shift slow   +7.4291  +7.4291         +0.0788  +0.0788
+0.1.4    shift typ    +7.9321  +7.9321         +0.0588  +0.0588
+0.1.4    shift fast   +8.2135  +8.2135         +0.0134  +0.0134
+0.1.3    func  slow   +0.3600  +0.3600         +0.1527  +0.1527
+0.1.3    func  typ    +2.5783  +3.5398         +0.1179  +0.1179
+0.1.3    func  fast   +3.2774  +5.3627         +0.0639  +0.0639
+0.1.3    shift slow   +7.4337  +7.4337         +0.1527  +0.1527
+0.1.3    shift typ    +7.9352  +7.9352         +0.1179  +0.1179
+0.1.3    shift fast   +8.2163  +8.2163         +0.0639  +0.0639
+======== ===== ====== ======== =============== ======== ==============
 
 The model sessions leave the port drivers out, so the clock enters with an
 ideal edge and their figures differ from the block's. Their worst internal
-slack is given in the following table, in ns (run views_corners).
+slack is given in the following table, in ns (run signoff_1p1). Over every
+endpoint, the func model session of Liberty 0.1.4 at fast reads +0.0063 ns of
+hold on a port path, against +0.0134 ns in the timing session; the chip's
+timing of the model's arcs with its own drivers decides that margin.
 
-====== ====== ====== ======
-Mode   Corner Setup  Hold
-====== ====== ====== ======
-func   slow   +0.401 +0.112
-func   typ    +3.564 +0.097
-func   fast   +5.374 +0.046
-shift  slow   +7.434 +0.112
-shift  typ    +7.935 +0.097
-shift  fast   +8.216 +0.046
-====== ====== ====== ======
+======== ====== ====== ====== ======
+Revision Mode   Corner Setup  Hold
+======== ====== ====== ====== ======
+0.1.4    func   slow   +0.064 +0.128
+0.1.4    func   typ    +3.328 +0.084
+0.1.4    func   fast   +5.164 +0.028
+0.1.4    shift  slow   +7.429 +0.128
+0.1.4    shift  typ    +7.932 +0.084
+0.1.4    shift  fast   +8.214 +0.028
+0.1.3    func   slow   +0.402 +0.195
+0.1.3    func   typ    +3.565 +0.130
+0.1.3    func   fast   +5.375 +0.064
+0.1.3    shift  slow   +7.434 +0.195
+0.1.3    shift  typ    +7.935 +0.130
+0.1.3    shift  fast   +8.216 +0.064
+======== ====== ====== ====== ======
 
 2.5 Liberty revision
 --------------------
 
-The block is closed, signed off and modelled against revision 0.1.3 of the
-SG13G2 standard-cell Liberty, the copy that the flow's platform holds. The
-kit's own Liberty is revision 0.1.4, with which the hand-off SDC of either
-mode gives a hold slack of -0.015 ns at fast and -0.003 ns at slow, on scan
-inputs of flops (``bank[5].store/write_upper_stage$_DFF_P_/SCD`` and others), and a
-setup slack of +0.015 ns at slow (run views_corners). The chip must time the
-block with revision 0.1.3, or the block must be closed again against 0.1.4.
+Release 1.0 was closed against revision 0.1.3 of the SG13G2 standard-cell
+Liberty, the copy that the flow's platform holds; with the kit's revision
+0.1.4 it missed hold by 0.015 ns at fast. Release 1.1 is the same block after
+a timing ECO (274 hold buffers, no other change), signed off with either
+revision: hold +0.0134 ns and setup +0.0156 ns with 0.1.4, hold +0.0639 ns and
+setup +0.3600 ns with 0.1.3 (run signoff_1p1). The chip may time the block
+with the revision that its own flow uses, taking the Liberty models and SDC
+files of the matching folder: ``lib_0p1p4/`` with 0.1.4, the kit's revision,
+and ``lib_0p1p3/`` with 0.1.3. The other files are the same in both folders.
+Each folder's models were timed with its revision only.
 
 3 Outline
 =========
@@ -352,15 +402,18 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-This is release 1.0 (tag ``v1.0``). The block signed off in run
-signoff_clean1, a ``make signoff`` from an empty build folder (SIGNOFF PASS,
-both modes, every corner, DRC and LVS included), and again at the release
-commit with the release bars (runs release_v1 and release_v1_bars). The views
-of section 2 are those that ``make signoff`` wrote at the release commit from
-the signed-off database (run release_v1), and the pin and strap positions
-above are those of the final layout. The clock insertion delay of ``clk`` at
-the registers is 2.66 to 3.18 ns at the slow corner and 1.23 to 1.48 ns at the
-fast corner, with the SRAM clock pins at 2.87 to 2.97 ns and 1.34 to 1.35 ns.
-The worst hold slack inside the block is +0.033 ns at the fast corner, so the
-chip should keep its own clock skew at the block's pins small. The project
-README gives the figures and the open items.
+This is release 1.1, commit e132358: the block of release 1.0 (commit
+20e0f9b) after the timing ECO for the kit's standard-cell Liberty 0.1.4. Its
+database signed off with revision 0.1.4 and with revision 0.1.3, and the
+release 1.0 database, rebuilt unchanged, with its own configuration (run
+signoff_1p1, and from a clean checkout at the release commit, run
+release_1p1). The views of section 2 are those that ``make signoff`` writes
+from the ECO database, and the pin and strap positions above are those of the
+final layout, which the ECO left unchanged. With Liberty 0.1.4 and each
+corner's scaled SPEF, the clock insertion delay of ``clk`` at the registers
+is 2.707 to 3.232 ns at the slow corner and 1.204 to 1.453 ns at the fast
+corner, with the SRAM clock pins at 2.924 to 3.011 ns and 1.314 to 1.334 ns
+(run signoff_1p1). The worst hold slack inside the block is +0.0134 ns at the
+fast corner with 0.1.4 and +0.0639 ns with 0.1.3, so the chip should keep its
+own clock skew at the block's pins small. The project README gives the
+figures and the open items.

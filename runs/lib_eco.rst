@@ -200,7 +200,44 @@ wire), and its own clock report, now with each corner's scaled SPEF, gives
 clk skew 0.526 ns slow and 0.250 ns fast (0.528 and 0.247 with the one SPEF
 for both in run signoff_clean1).
 
-7 Not run
+7 Views
+=======
+
+``make views`` wrote the views of the ECO database for both revisions
+(``build/views/lib_0p1p4``, ``lib_0p1p3``), one OpenROAD session a corner,
+mode and role. Their timing sessions give the sign-off's worst slack in
+every mode and corner of each revision (section 6). The abstract, netlists,
+SPEF and GDS of the two folders are equal, the SPEF apart from its date
+line. In run signoff_1p1 the views SDC test, with one SDC for each mode tied
+to the typ registers, failed once:
+
+.. code-block:: text
+
+   PASS func_slow: setup +0.0156 ns (views +0.0156), hold +0.0788 ns (views +0.0788)
+   PASS func_typ: setup +2.4453 ns (views +2.4453), hold +0.0588 ns (views +0.0588)
+   FAIL func_fast: worst setup slack +3.1584 ns, views session +3.1841 ns, more than 0.02 ns apart
+   FAIL views SDC test: 1 misses
+
+A port path at fast read 25.7 ps less setup slack, because the register that
+is nearest the mean clock arrival at typ lies that far from it at fast with
+0.1.4. A session with all three corners loaded showed that no register lies
+near the mean at all three: the one that ``at_mean_arrival`` chose over the
+three corners lies 17.1, 12.5 and 15.2 ps early at slow, typ and fast. The
+views now write an SDC for each mode and corner in that corner's timing
+session, and the test reads each corner's file, at 1 ps at every corner.
+Rerun on the same database (``make views``, ``notch-test``,
+``views-sdc-test``, ``record-rows``, commit e132358):
+
+.. code-block:: text
+
+   lib_0p1p4  PASS func_slow, func_typ, func_fast, shift_slow, shift_typ, shift_fast
+              (func fast: setup +3.1841 ns (views +3.1841), hold +0.0134 ns (views +0.0134))
+   lib_0p1p3  PASS every mode and corner (func fast: setup +3.2774, hold +0.0639)
+   PASS no_pclk, renamed_pin and no_spef are rejected, for each revision
+   PASS notch test
+   record-rows: rows of aberration_corrector aberration_corrector_eco-0p1p4 aberration_corrector_eco-0p1p3 in runs/signoff.csv
+
+8 Not run
 =========
 
 - The release database's DEF and netlist could not be compared byte for

@@ -33,3 +33,13 @@ signoff_clean1,2026-12-23,b7816d6 (build/ empty),make signoff from a clean check
 release_v1,2026-12-23,20e0f9b (stages of signoff_clean1 reused),make signoff at the release commit,0.359,,0.033,0,0,1129780,"SIGNOFF PASS, 29 checks; own checks pass with the figures of signoff_clean1; control mutants 19 of 20; views written, notch test and views SDC test pass; 38 min"
 ci_trial_release,2026-12-23,5f82772,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed (model, cell list, four-state and scan shift with bad inputs, flow through global placement with its checks and signoff --early, floorplan check on a bad database, function checks)"
 release_v1_bars,2026-12-23,20e0f9b (database of release_v1),whole sign-off run with --release,0.359,,0.033,0,0,1129780,"SIGNOFF PASS aberration_corrector: 30 passed; not applicable: frozen, rebuilt, levels, faults; record check compared every main figure with runs/signoff.csv; 23 min"
+ci_trial_1p1,2026-12-23,1fdf911,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 11 min; coverage 3 of 3 with the two random-start bench runs passing on the new RTL (BENCH PASS), mutants 2 of 2"
+assertion_oldrtl,2026-12-23,1fdf911 (rtl/peak_interpolator.sv and rtl/beam_reformer.sv of 49d6825),sign-off coverage check,,,,,,,"signoff --only coverage -j 4: FAIL, run test=reset_core +verilator+rand+reset+2 +verilator+seed+3 fails on slot_not_missed at 4 ns, and test=reset_both +seed=1 ... +verilator+seed+5 on reload_after_move at 4 ns"
+assertion_synth,2026-12-23,772b0d5 and the RTL of 49d6825,synthesis,,,,,,,"make synth of both RTL versions: 1_2_yosys.v and 1_synth.v equal with the checkout folder replaced (SHA-256 19b645551b8a59ba...), and equal without source attributes (8e596ae29492dbf2...)"
+release_rebuild,2026-12-23,772b0d5 (build/ empty),release ECO,0.359,,0.033,0,0,1129780,"make eco from an empty build folder at 8 threads in 47 min; every sign-off figure of the release configuration equals runs/signoff.csv (run signoff_1p1)"
+stage_hashes,2026-12-23,1fdf911 (second clone on the build folder of release_rebuild),make stale,,,,,,,"all stages to the release ECO current in a checkout in another folder; one comment line in constraints/crossings.tcl makes synth to eco stale and make -n synth prints the synthesis; a changed copy of the sign-off's sdc.tcl (SIGNOFF_SDC) makes synth to eco stale, an equal copy in another folder none"
+before_0p1p4,2026-12-23,1fdf911 (release database),ECO configuration on the release database,0.0147,,-0.0146,,,1129780,"signoff --only timing -D database=eco, Liberty 0.1.4: FAIL slack, hold -0.014589 ns at fast (44 endpoints, scan-data pins) and -0.002606 ns at slow (1 endpoint); setup +0.014669 ns; electrical 19 of 19, clocks and sdc pass"
+before_0p1p3,2026-12-23,1fdf911 (release database),ECO configuration on the release database,0.359,,0.033,,,1129780,"signoff --only timing -D database=eco -D revision=0p1p3: PARTIAL, 8 of 8 checks pass; setup +0.35874 ns, hold +0.033198 ns"
+libeco_1p1,2026-12-23,1fdf911,library ECO,0.0156,,0.0134,,0,1131801,"make lib-eco, 6 corners (0.1.4 and 0.1.3), 8 threads, 29 min: round 1 added 266 hold buffers (hold at fast 0.1.4 -0.012 ns after extraction), round 2 added 8 (+0.0134 ns); 0 resized, 0 start cells moved; 532 and 16 nets rerouted; 6 antenna diodes; DRC 0"
+signoff_1p1,2026-12-23,1fdf911 (configuration database variable and record-rows check of e132358),make signoff,0.0156,,0.0134,0,0,1131801,"three sign-offs, each SIGNOFF PASS: release 29 checks (figures equal runs/signoff.csv), ECO 0.1.4 and 0.1.3 30 checks each with frozen (274 added, 0 removed/resized/moved, 702 nets rerouted) and goals; own checks pass on both databases (hold buffers 3.58%, skew 0.525/0.249 ns); views SDC test FAIL at func fast 0.1.4 (typ SDC 25.7 ps apart); views and tests rerun with the SDC of each corner at e132358's views.tcl: every mode and corner equal, notch test PASS, record-rows PASS"
+ci_trial_1p1b,2026-12-23,e132358,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 11.5 min"

@@ -21,19 +21,22 @@ left to the transmit pulser controller.
 
 ## Status
 
-The block is **signed off**. `make signoff`, run from a clean checkout at
-commit b7816d6 with an empty build folder, rebuilt every stage to GDS, the ECO
-stage included, passed every own check and ended in SIGNOFF PASS (run
-signoff_clean1, 2 h 13 min on 8 threads). All 29 checks that apply passed, in
-both modes (`func`, `shift`) and at every corner, DRC and LVS included, with
-no pending item. Every figure of that run equals that of the earlier run
-signoff_full4, and the final DEF and netlist are equal byte for byte, so the
-flow repeats at its pinned thread count. Release 1.0 (section below) was then
-signed off from the same build at its own commit. The RTL is frozen at commit
-494f2ad. The figures below come from the runs that they name, and
-`runs/runs.csv` gives the commit of each run.
+The block is **signed off** as release 1.1 (section below): the database of
+release 1.0 after a timing ECO for the kit's standard-cell Liberty revision
+0.1.4, signed off with revision 0.1.4 and with revision 0.1.3, so that one
+database serves a chip on either. `make signoff` rebuilt the release 1.0
+database from an empty build folder, ran the library ECO, the own checks of
+both databases and three sign-offs: the release configuration on the release
+database and the ECO configuration in both revisions on the ECO database,
+each SIGNOFF PASS (run signoff_1p1), then the views of both revisions and
+their tests. The RTL is frozen at commit 494f2ad; the only RTL change since,
+in simulation-only assertion code, leaves the synthesized netlist unchanged.
+The figures below come from the runs that they name, and `runs/runs.csv`
+gives the commit of each run.
 
-The targets and the measured results are given in the following table.
+The first table gives the targets and results of the release 1.0 database,
+timed with Liberty 0.1.3; the rebuilt database of run signoff_1p1 gives the
+same sign-off figures to the digits that `runs/signoff.csv` records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,6 +62,26 @@ The targets and the measured results are given in the following table.
 | Four-state reset simulation, final netlist | no unknown control output | 0 unknowns over 462 clk and 200 pclk edges | signoff_clean1 |
 | Power, workload at typical | none set | 107.7 mW | signoff_clean1 |
 
+The second table gives the targets of the library ECO and its results with
+each Liberty revision, on the ECO database (run signoff_1p1; before and after
+figures in `runs/lib_eco.rst`).
+
+| Target | Limit | Liberty 0.1.4 | Liberty 0.1.3 | Run |
+|---|---|---|---|---|
+| Setup, every mode and corner | slack >= 0 | +0.0156 ns (was +0.0147) | +0.3600 ns (was +0.3587) | signoff_1p1 |
+| Hold, every mode and corner | slack >= +0.010 ns (ECO target) | +0.0134 ns at fast (was -0.0146, 44 endpoints) | +0.0639 ns at fast (was +0.0332) | signoff_1p1 |
+| `[[goal]]` hold and setup slack | as above | pass | pass | signoff_1p1 |
+| Changes against the release database | hold buffers and resizing only | 274 `sg13g2_buf_1` added, 0 removed, 0 resized, 0 moved, 702 nets rerouted; logic, pins, pin order, outline, placement and clock tree unchanged | same database | signoff_1p1 |
+| Hold buffers | < 8% of cell area | 3.58% (5,551 buffers) | same | signoff_1p1 |
+| Cell list | no withdrawn cell, no delay cell | 0 withdrawn in 177,147 DEF instances | same | signoff_1p1 |
+| Scan shift and four-state checks, ECO netlist | pass | 16 chains, 7,818 of 7,818 flops; 0 unknowns | same | signoff_1p1 |
+| Slew, capacitance, fanout | Liberty limits | 19 of 19 items | 19 of 19 items | signoff_1p1 |
+| Clock pin slew at typical | <= 150 ps | 101.4 ps | within limit (check passed) | signoff_1p1 |
+| Clock skew and insertion, clk, each corner's SPEF | no limit set | skew 0.525 ns slow, 0.249 ns fast; insertion 2.707 to 3.232 ns slow | skew 0.525 ns slow, 0.249 ns fast | signoff_1p1 |
+| DRC, LVS, routing, antennas, IR drop | clean, <= 3% | pass; 0.17% VDD | pass | signoff_1p1 |
+| Power, workload at typical | none set | 108.8 mW | 107.7 mW | signoff_1p1 |
+| Hand-off SDC in plain OpenSTA | within 1 ps of the views sessions | every mode and corner equal | every mode and corner equal | signoff_1p1 |
+
 The run names refer to `runs/runs.csv` and the records beside it.
 signoff_clean1 is `make signoff` from an empty build folder: every stage, the
 ECO, the own checks (whose bounds are the specification's) and `signoff run
@@ -71,8 +94,9 @@ flat level, so no flat timing across a hierarchy applies.
 
 ## Release 1.0
 
-Release 1.0 is commit 20e0f9b, tagged `v1.0`; this section and the records
-of its runs were added in the commits after it, which change documents only. It contains the RTL frozen
+Release 1.0 is commit 20e0f9b; this section and the records of its runs
+were added in the commits after it, which change documents only. Releases are named by their commit; no statement here rests on a
+tag. It contains the RTL frozen
 at commit 494f2ad, the flow, constraints and sign-off configuration that
 built and judged it, and the hand-off views that `make signoff` writes to
 `build/views/` (the integration notes list every file with its corner and
@@ -92,6 +116,55 @@ each corner and mode, the stand-alone SDC of each mode and its test (run
 views_corners), a bench check that catches the configuration-request mutant
 (run mutants_survivors), and the flat-synthesis comparison of the size
 section (run flat_size1). What stays open is listed below.
+
+## Release 1.1
+
+Release 1.1 is commit e132358. It keeps the RTL, flow and scripts of release
+1.0, so that `make` rebuilds the release database unchanged, and adds:
+
+- The library ECO (`make lib-eco`, `flow/lib_eco.tcl`): from the release
+  database, in its own result folder (flow variant `libeco`), with filtered
+  run-time copies of the kit's 0.1.4 Liberty at slow, typ and fast (`make
+  kit-0p1p4`, the same cell-list script and withdrawn-cell table) and the
+  flow's 0.1.3 copies, six corners at once, each with the corner-scaled
+  extraction. It adds hold buffers only (resizing was allowed and not
+  needed), with the start cells locked, reroutes the changed nets and
+  extracts, in rounds until the extraction meets the targets: two rounds
+  (run signoff_1p1; record `runs/lib_eco.rst`).
+- The sign-off configuration of the ECO, `signoff/aberration_corrector_eco.toml`,
+  with the locked limits, corner files of either revision
+  (`signoff/corners_0p1p4.toml`, `signoff/corners_0p1p3.toml`; `-D
+  revision=0p1p3` swaps them), a `[frozen]` table from the release database
+  that keeps logic, pins, pin order, outline, placement and clock tree, and
+  `[[goal]]` entries for setup (>= 0) and hold (>= +0.010 ns).
+- Views of the ECO database for both revisions (`build/views/lib_0p1p4/`,
+  `build/views/lib_0p1p3/`), with an SDC for each mode and corner.
+- Fixes of the review of release 1.0: stage hashes over every sourced
+  constraint file and the sign-off's `sdc.tcl` by content, with paths
+  relative to the checkout (record `runs/stage_hashes.rst`); releases named
+  by commit; RTL assertions held off until the first core reset, with two
+  bench runs from a random initial state in the sign-off's coverage and
+  mutant checks, and the synthesized netlist unchanged (record
+  `runs/assertion_reset.rst`); the own clock report with each corner's
+  scaled SPEF.
+
+`make signoff` (run signoff_1p1, in the build folder of run release_rebuild,
+which started empty) ended with:
+
+```
+SIGNOFF PASS aberration_corrector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector_eco-0p1p4: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector_eco-0p1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+PASS notch test
+PASS views SDC test   (0.1.4 and 0.1.3)
+record-rows: rows of aberration_corrector aberration_corrector_eco-0p1p4 aberration_corrector_eco-0p1p3 in runs/signoff.csv
+```
+
+In that run the views SDC test first failed at func fast with Liberty 0.1.4
+(plain OpenSTA +3.1584 ns against the views session's +3.1841 ns, with the
+one SDC of the mode tied to the typ registers); the views now give an SDC for
+each corner, and the views and their tests were run again on the same
+database, with every mode and corner equal.
 
 ## Closed and open
 
@@ -129,6 +202,16 @@ Closed:
   inputs, and `make views-sdc-test` reads each SDC in plain OpenSTA and
   rejects three bad inputs. `make signoff` writes the views and runs both
   tests after the sign-off, on the same database.
+- Release 1.1: the library ECO for Liberty 0.1.4, signed off with 0.1.4 and
+  0.1.3 on one database, hold +0.0134 ns and +0.0639 ns (run signoff_1p1);
+  views of both revisions with an SDC for each mode and corner.
+- Stage hashes cover every file that a stage reads, the sourced constraint
+  files and the sign-off's `sdc.tcl` (by content) included, by paths relative
+  to the checkout; `make stale` lists the stages to rerun (run
+  stage_hashes).
+- RTL assertions count from the first core reset; two bench runs from a
+  random initial state run in the sign-off's coverage and mutant checks, and
+  fail on the release 1.0 RTL (run assertion_oldrtl).
 
 Open:
 
@@ -138,8 +221,12 @@ Open:
 - The power grid has no Metal5 straps over the core: the grid generator
   refuses Metal5 parallel to the Metal1 rails (PDN-0179), so Metal5 runs only
   over the macros and the core is fed from TopMetal1 through stacked vias.
-- Hold closes with +0.033 ns at the fast corner, which leaves little for the
-  chip's own clock variation at the block's pins.
+- Hold closes with +0.0134 ns at the fast corner with Liberty 0.1.4, above
+  the ECO's target of +0.010 ns by 3.4 ps, and +0.0639 ns with 0.1.3; the
+  release 1.0 database keeps +0.033 ns with 0.1.3. Little is left for the
+  chip's own clock variation at the block's pins. In the views' model session
+  of func at fast with 0.1.4, whose clock port has no driver, a port path
+  reads +0.0063 ns of hold.
 - Two mutants of the sign-off's draw survive (run mutants_survivors), and
   neither can change a port, so no bench run can catch them. One drops the
   reset of the profile unit's mean counter. The counter is read only in the
@@ -154,29 +241,25 @@ Open:
   sums. Every port of the twelve bench runs was compared cycle by cycle with
   each mutant applied by hand, from two random start states, and none
   differed.
-- The block is closed and modelled against revision 0.1.3 of the
-  standard-cell Liberty, the flow platform's copy. With the kit's revision
-  0.1.4 the hand-off SDC misses hold by 0.015 ns at fast on scan inputs
-  (run views_corners), so the chip must time the block with 0.1.3.
-- The hand-off SDC ties the port budgets to the registers nearest the mean
-  clock arrival at typical. At fast a port path then reads 0.0175 ns less
-  setup slack than the sign-off gives (run views_corners).
+- The hand-off SDC comes in one file for each mode and corner, since no
+  register lies near the mean clock arrival at all three corners; a chip
+  that reads one SDC for every corner will not reproduce the block's port
+  budgets (0.0257 ns less setup at fast with the typ file and Liberty 0.1.4,
+  run signoff_1p1).
+- The release 1.0 database's DEF and netlist were not compared byte for byte
+  with release 1.0's own build, which is not kept; its sign-off figures
+  equal those recorded for release 1.0.
 - OpenROAD's `check_placement` does not compare two macros, so the notch test
   checks the dummy macro against the block's outline and shapes itself.
 - The extra DRC rule decks of the kit were not run, and the global-route
   stage repairs design rules only; its hold repair is left to the ECO stage.
-- CI runs the flow through global placement; the full flow and the whole
-  sign-off take 2 h 13 min on 8 threads (run signoff_clean1) and run by
-  `make signoff`.
-- The stage hashes of the Makefile cover the flow SDC but not the files that
-  it sources (`constraints/func.sdc`, `common.tcl`, `crossings.tcl` and the
-  sign-off's `sdc.tcl`), so a change there reruns no stage. They also list
-  files by absolute path, so a checkout in another folder reruns every stage.
-  Release 1.0 reused the stages of signoff_clean1 across one such change, a
-  branch of `common.tcl` that only the views' model session takes.
-- With a random initial state (`+verilator+rand+reset`), the RTL assertion
-  `slot_not_missed` of the peak interpolator fires at 4 ns, before reset is
-  applied. The sign-off's bench runs start from zeros and do not show it.
+- CI runs the flow through global placement; the full flow, the library
+  ECO and the three sign-offs run by `make signoff` (about 2 h 10 min on 8
+  flow threads, run signoff_1p1 and its release_rebuild).
+- The random-start bench runs use two fixed seeds and run only in the
+  coverage and mutant checks; the sign-off's bench check runs from zeros.
+- The layout picture is that of the release database (run eco_scaled); the
+  ECO adds 274 hold buffers and changes no other cell.
 
 ## Testbench
 
@@ -216,9 +299,12 @@ Python 3.
 |---|---|
 | `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, sign-off's bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
 | `make kit` | Filtered run-time copies of the kit's views under `build/kit/` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make views` | Flow stages, each from the previous stage's saved database; `views` writes the hand-off views to `build/views/` |
-| `make signoff` | Every stage and the ECO, the feed points of the IR check, the own checks, the whole sign-off with `--record`, then the views and their two tests on the same database |
-| `make power-sources`, `make own-checks` | Feed points in `signoff/power_sources.toml`; own checks on the final netlist and database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make views` | Flow stages, each from the previous stage's saved database; `views` writes the hand-off views of the ECO database to `build/views/lib_0p1p4/` and `lib_0p1p3/` |
+| `make signoff` | Every stage and the release ECO, the library ECO, the feed points of the IR check, the own checks of both databases, three sign-offs side by side with `--record` (release configuration; ECO configuration with Liberty 0.1.4 and 0.1.3), the views of both revisions and their two tests, and the record-rows check; fails if any of them fails |
+| `make kit-0p1p4`, `make lib-eco` | Filtered run-time copies of the kit's Liberty 0.1.4 under `build/kit_0p1p4/`; the library ECO of the release database (flow variant `libeco`) |
+| `make stale` | Each stage, and whether its hashed inputs equal those of its last run |
+| `make record-rows` | Fails unless `runs/signoff.csv` (or `RECORD_FILE`) holds rows of all three sign-off configurations |
+| `make power-sources`, `make own-checks`, `make own-checks-eco` | Feed points in `signoff/power_sources.toml`; own checks on the release and on the ECO netlist and database |
 | `make notch-test` | Hand-off LEF in a test floorplan with a macro in the notch, and three bad inputs |
 | `make views-sdc-test` | Each hand-off SDC in plain OpenSTA on the views' netlist, SPEF and Liberty, against the views' slack, and three bad inputs |
 | `make image`, `make image-routed`, `make doc-images` | Pictures of the placed and the routed design, and their reduced copies in `doc/images/` |
