@@ -62,7 +62,7 @@ config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") 
   /^\# -{20,}$$/ { ruled = !ruled; next } ruled { title = substr($$0, 3); next } \
   { keep = title == ""; for (i = 1; i <= count; i++) if (title ~ "^" wanted[i]) keep = 1; if (keep) print }' flow/config.mk
 
-# Constraint files that the flow SDC sources, and the sign-off's SDC helper,
+# Constraint files that the flow SDC sources, and the sign-off's sdc.tcl,
 # which func.sdc sources from the sign-off's installation and which is hashed
 # by its content alone.
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
@@ -86,7 +86,7 @@ INPUTS_kit0p1p4  = flow/withdrawn_cells.txt scripts/apply_cell_list.py $(wildcar
 INPUTS_libeco    = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_after.spef $(CONSTRAINTS) flow/lib_eco.tcl \
                    scripts/scale_spef.py $(KIT_0P1P4)/* $(KIT_DIR)/*
 
-# stages whose sessions read the SDC, and so the sign-off's helper
+# stages whose sessions read the SDC, and so the sign-off's sdc.tcl
 READS_SDC := synth floorplan gplace place cts grt route final eco libeco views
 
 # The hash lists each input by its path relative to the checkout, so that a

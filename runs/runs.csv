@@ -43,3 +43,5 @@ before_0p1p3,2026-12-23,1fdf911 (release database),ECO configuration on the rele
 libeco_1p1,2026-12-23,1fdf911,library ECO,0.0156,,0.0134,,0,1131801,"make lib-eco, 6 corners (0.1.4 and 0.1.3), 8 threads, 29 min: round 1 added 266 hold buffers (hold at fast 0.1.4 -0.012 ns after extraction), round 2 added 8 (+0.0134 ns); 0 resized, 0 start cells moved; 532 and 16 nets rerouted; 6 antenna diodes; DRC 0"
 signoff_1p1,2026-12-23,1fdf911 (configuration database variable and record-rows check of e132358),make signoff,0.0156,,0.0134,0,0,1131801,"three sign-offs, each SIGNOFF PASS: release 29 checks (figures equal runs/signoff.csv), ECO 0.1.4 and 0.1.3 30 checks each with frozen (274 added, 0 removed/resized/moved, 702 nets rerouted) and goals; own checks pass on both databases (hold buffers 3.58%, skew 0.525/0.249 ns); views SDC test FAIL at func fast 0.1.4 (typ SDC 25.7 ps apart); views and tests rerun with the SDC of each corner at e132358's views.tcl: every mode and corner equal, notch test PASS, record-rows PASS"
 ci_trial_1p1b,2026-12-23,e132358,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 11.5 min"
+release_1p1,2026-12-23,e132358 (clean clone; build/ empty),make signoff from a clean checkout,0.0156,,0.0134,0,0,1131801,"127 min at 8 flow threads, exit 0: SIGNOFF PASS release (29 checks), ECO 0.1.4 (30), ECO 0.1.3 (30); notch test, views SDC test of both revisions and record-rows pass; every sign-off figure equals signoff_1p1 but the RTL simulation time; release and ECO DEF and netlist byte-equal to those of signoff_1p1"
+release_1p1_bars,2026-12-23,e132358 (second clone; build folder of signoff_1p1),whole sign-off runs with --release,0.0156,,0.0134,0,0,1131801,"signoff run -j 2 --release on each configuration, side by side, 56 min: SIGNOFF PASS release 30 checks, ECO 0.1.4 31, ECO 0.1.3 31; record 16 of 16 each"

@@ -28,8 +28,11 @@ database serves a chip on either. `make signoff` rebuilt the release 1.0
 database from an empty build folder, ran the library ECO, the own checks of
 both databases and three sign-offs: the release configuration on the release
 database and the ECO configuration in both revisions on the ECO database,
-each SIGNOFF PASS (run signoff_1p1), then the views of both revisions and
-their tests. The RTL is frozen at commit 494f2ad; the only RTL change since,
+each SIGNOFF PASS, then the views of both revisions and their tests (run
+release_1p1, from a clean checkout of the release commit e132358; the same
+figures as the earlier run signoff_1p1), and each configuration passed with
+`--release` (run release_1p1_bars). The README's figures come from the runs
+of commit e132358 and the runs before it that they name. The RTL is frozen at commit 494f2ad; the only RTL change since,
 in simulation-only assertion code, leaves the synthesized netlist unchanged.
 The figures below come from the runs that they name, and `runs/runs.csv`
 gives the commit of each run.
@@ -148,8 +151,25 @@ Release 1.1 is commit e132358. It keeps the RTL, flow and scripts of release
   `runs/assertion_reset.rst`); the own clock report with each corner's
   scaled SPEF.
 
-`make signoff` (run signoff_1p1, in the build folder of run release_rebuild,
-which started empty) ended with:
+At that commit, `make signoff` in a clean clone with build/ linked to an
+empty folder passed in 127 min (run release_1p1), and `signoff run ...
+--release` passed on each configuration (run release_1p1_bars, on the build
+folder of run signoff_1p1, whose release and ECO databases are equal byte for
+byte to those of release_1p1; record `runs/release_1p1.rst`):
+
+```
+SIGNOFF PASS aberration_corrector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector_eco-0p1p4: 30 passed; not applicable: rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector_eco-0p1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+PASS notch test; PASS views SDC test (0.1.4 and 0.1.3); record-rows passed
+SIGNOFF PASS aberration_corrector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS aberration_corrector_eco-0p1p4: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS aberration_corrector_eco-0p1p3: 31 passed; not applicable: rebuilt, levels, faults
+```
+
+Every sign-off figure of release_1p1 equals that of signoff_1p1, the RTL
+simulation time aside. Before it, `make signoff` (run signoff_1p1, in the
+build folder of run release_rebuild, which started empty) ended with:
 
 ```
 SIGNOFF PASS aberration_corrector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -254,8 +274,10 @@ Open:
 - The extra DRC rule decks of the kit were not run, and the global-route
   stage repairs design rules only; its hold repair is left to the ECO stage.
 - CI runs the flow through global placement; the full flow, the library
-  ECO and the three sign-offs run by `make signoff` (about 2 h 10 min on 8
-  flow threads, run signoff_1p1 and its release_rebuild).
+  ECO and the three sign-offs run by `make signoff` (127 min on 8 flow
+  threads, run release_1p1).
+- `--release` ran on the build folder of signoff_1p1, not on that of
+  release_1p1; the two folders' databases are equal byte for byte.
 - The random-start bench runs use two fixed seeds and run only in the
   coverage and mutant checks; the sign-off's bench check runs from zeros.
 - The layout picture is that of the release database (run eco_scaled); the
