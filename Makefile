@@ -14,10 +14,12 @@ WORK_HOME   ?= $(CURDIR)/build/flow
 KIT_DIR     ?= $(CURDIR)/build/kit
 PDK_ROOT    ?= /opt/pdk
 
-# the kit's own standard-cell Liberty (revision 0.1.4), which the library ECO
-# closes on, and its run-time copies without the withdrawn cells
+# The kit's own standard-cell Liberty (revision 0.1.4), which the flow
+# implements on from synthesis (run-time copies in KIT_DIR), and the
+# platform's revision 0.1.3, with which the same database is signed off too
+# (run-time copies in KIT_0P1P3).
 KIT_LIBERTY_0P1P4 ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-KIT_0P1P4         ?= $(CURDIR)/build/kit_0p1p4
+KIT_0P1P3         ?= $(CURDIR)/build/kit_0p1p3
 RESULTS     := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
 LIBECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/libeco
@@ -68,7 +70,7 @@ config_lines = awk -v titles='$(1)' 'BEGIN { count = split(titles, wanted, " ") 
 CONSTRAINTS := constraints/flow.sdc constraints/func.sdc constraints/common.tcl constraints/crossings.tcl
 SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 
-INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py
+INPUTS_kit       = flow/withdrawn_cells.txt scripts/apply_cell_list.py $(wildcard $(KIT_LIBERTY_0P1P4)/sg13g2_stdcell_*.lib)
 INPUTS_synth     = $(VERILOG_FILES) $(CONSTRAINTS) $(KIT_DIR)/*
 INPUTS_floorplan = $(RESULTS)/1_synth.sdc $(CONSTRAINTS) $(HOOKS_floorplan)
 INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/connect_supplies.tcl
@@ -78,13 +80,12 @@ INPUTS_grt       = $(RESULTS)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl flo
 INPUTS_route     = $(RESULTS)/5_1_grt.odb $(CONSTRAINTS)
 INPUTS_final     = $(RESULTS)/5_route.odb $(CONSTRAINTS) flow/final_report.tcl
 INPUTS_eco       = $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/eco.tcl flow/final_report.tcl scripts/scale_spef.py
-INPUTS_views     = $(LIBECO_RESULTS)/6_final.odb $(LIBECO_RESULTS)/6_final.gds $(KIT_0P1P4)/* $(KIT_DIR)/* flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
+INPUTS_views     = $(LIBECO_RESULTS)/6_final.odb $(LIBECO_RESULTS)/6_final.gds $(KIT_0P1P3)/* $(KIT_DIR)/* flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
                    scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
                    constraints/crossings.tcl
 
-INPUTS_kit0p1p4  = flow/withdrawn_cells.txt scripts/apply_cell_list.py $(wildcard $(KIT_LIBERTY_0P1P4)/sg13g2_stdcell_*.lib)
 INPUTS_libeco    = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_after.spef $(CONSTRAINTS) flow/lib_eco.tcl \
-                   scripts/scale_spef.py $(KIT_0P1P4)/* $(KIT_DIR)/*
+                   scripts/scale_spef.py $(KIT_0P1P3)/* $(KIT_DIR)/*
 
 # stages whose sessions read the SDC, and so the sign-off's sdc.tcl
 READS_SDC := synth floorplan gplace place cts grt route final eco libeco views
@@ -109,7 +110,7 @@ $(STAMPS)/%.sum: FORCE
 # Lists the stages whose inputs changed since they last ran, without running
 # or touching any: a later stage that reads an earlier one's result changes
 # with it once that one reruns.
-STAGES := kit synth floorplan gplace place cts grt route final eco views kit0p1p4 libeco
+STAGES := kit synth floorplan gplace place cts grt route final eco libeco views
 .PHONY: stale
 stale:
 	@for stage in $(STAGES); do \
@@ -132,7 +133,7 @@ $(STAMPS)/route.sum:     $(STAMPS)/grt.done
 $(STAMPS)/final.sum:     $(STAMPS)/route.done
 $(STAMPS)/eco.sum:       $(STAMPS)/final.done
 $(STAMPS)/views.sum:     $(STAMPS)/libeco.done
-$(STAMPS)/libeco.sum:    $(STAMPS)/eco.done $(STAMPS)/kit0p1p4.done
+$(STAMPS)/libeco.sum:    $(STAMPS)/eco.done
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -149,8 +150,14 @@ final:     $(STAMPS)/final.done
 eco:       $(STAMPS)/eco.done
 views:     $(STAMPS)/views.done
 
+# The flow's views: the platform's LEF with the kit's own standard-cell
+# Liberty 0.1.4 in place of the platform's 0.1.3, and beside them the
+# platform's 0.1.3 copies, with which the sign-off's second revision times
+# the same database. Both without the withdrawn cells.
 $(STAMPS)/kit.done: $(STAMPS)/kit.sum
 	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_DIR)
+	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_DIR) --liberty $(KIT_LIBERTY_0P1P4)
+	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_0P1P3)
 	touch $@
 
 # ORFS reads a copy of the SDC from the results folder, where the files that
@@ -219,35 +226,28 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Library ECO: the release database on the kit's Liberty 0.1.4
+# Library ECO: the routed database closed on both Liberty revisions
 # ----------------------------------------------------------------------------
 
-# Run-time copies of the kit's 0.1.4 Liberty without the withdrawn cells, by
-# the same script and table as build/kit.
-kit-0p1p4: $(STAMPS)/kit0p1p4.done
-
-$(STAMPS)/kit0p1p4.done: $(STAMPS)/kit0p1p4.sum
-	$(PYTHON_EXE) scripts/apply_cell_list.py $(KIT_0P1P4) --liberty $(KIT_LIBERTY_0P1P4)
-	touch $@
-
-# The ECO starts from the release database and writes the variant libeco
-# beside it, never the release's results. It times six corners at once: the
-# kit's three from the 0.1.4 copies and the same three from the flow's 0.1.3
-# copies, each with the SRAMs' views of its corner.
+# The ECO starts from the routed and repaired database (variant eco) and
+# writes the variant libeco beside it, which the sign-off judges. It times
+# six corners at once: the kit's three from the 0.1.4 copies, which the flow
+# implemented on, and the same three from the platform's 0.1.3 copies, each
+# with the SRAMs' views of its corner.
 SRAM_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 corner_libs = $(1)/sg13g2_stdcell_$(2).lib $(foreach cell,$(SRAM_CELLS),$(SRAM_LIB)/$(cell)_$(3).lib)
 
 LIBECO_CORNERS = \
   CORNERS="slow typ fast slow_0p1p3 typ_0p1p3 fast_0p1p3" \
-  SLOW_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),slow_1p08V_125C,slow_1p08V_125C)" \
-  TYP_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),typ_1p20V_25C,typ_1p20V_25C)" \
-  FAST_LIB_FILES="$(call corner_libs,$(KIT_0P1P4),fast_1p32V_m40C,fast_1p32V_m55C)" \
-  SLOW_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),slow_1p08V_125C,slow_1p08V_125C)" \
-  TYP_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),typ_1p20V_25C,typ_1p20V_25C)" \
-  FAST_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_DIR),fast_1p32V_m40C,fast_1p32V_m55C)"
+  SLOW_LIB_FILES="$(call corner_libs,$(KIT_DIR),slow_1p08V_125C,slow_1p08V_125C)" \
+  TYP_LIB_FILES="$(call corner_libs,$(KIT_DIR),typ_1p20V_25C,typ_1p20V_25C)" \
+  FAST_LIB_FILES="$(call corner_libs,$(KIT_DIR),fast_1p32V_m40C,fast_1p32V_m55C)" \
+  SLOW_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_0P1P3),slow_1p08V_125C,slow_1p08V_125C)" \
+  TYP_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_0P1P3),typ_1p20V_25C,typ_1p20V_25C)" \
+  FAST_0P1P3_LIB_FILES="$(call corner_libs,$(KIT_0P1P3),fast_1p32V_m40C,fast_1p32V_m55C)"
 
-.PHONY: kit-0p1p4 lib-eco
+.PHONY: lib-eco
 lib-eco: $(STAMPS)/libeco.done
 
 # Rounds of repair, route and extraction, a session each, until one ends with
@@ -272,10 +272,10 @@ $(STAMPS)/libeco.done: $(STAMPS)/libeco.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Views of the library ECO's database, once for each standard-cell Liberty
-# revision, each set complete in a folder of its own: build/views/lib_0p1p4
-# (the kit's revision, which the ECO closed on) and build/views/lib_0p1p3
-# (the flow platform's, which release 1.0 was closed on). The database and
+# Views of the signed-off database (the library ECO's), once for each
+# standard-cell Liberty revision, each set complete in a folder of its own:
+# build/views/lib_0p1p4 (the kit's revision, which the flow implemented on)
+# and build/views/lib_0p1p3 (the flow platform's). The database and
 # settings can be named on the command line, so that views can be written
 # from a copy while the flow rewrites its results.
 VIEWS_ROOT  ?= $(CURDIR)/build/views
@@ -286,9 +286,9 @@ VIEWS_GDS   ?= $(LIBECO_RESULTS)/6_final.gds
 VIEWS_VARS  ?= $(OBJECTS)/vars.tcl
 VIEWS_SYNTH ?= $(RESULTS)/1_synth.v
 REVISIONS   := 0p1p4 0p1p3
-liberty_dir  = $(if $(filter 0p1p4,$(1)),$(KIT_0P1P4),$(KIT_DIR))
+liberty_dir  = $(if $(filter 0p1p4,$(1)),$(KIT_DIR),$(KIT_0P1P3))
 
-.PHONY: write-views notch-test views-sdc-test
+.PHONY: write-views notch-test views-sdc-test views-slack-test
 
 # The two revisions are written side by side, four threads each.
 $(STAMPS)/views.done: $(STAMPS)/views.sum
@@ -323,6 +323,7 @@ write-views:
 	done
 	cp $(VIEWS_SYNTH) $(VIEWS)/$(DESIGN)_synth.v
 	cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN).gds
+	$(PYTHON_EXE) scripts/check_views_slack.py $(VIEWS_LOG)
 
 # abstract in a test floorplan with a macro in the notch, then three bad inputs
 NOTCH_WORK ?= $(CURDIR)/build/notch
@@ -331,6 +332,24 @@ notch-test:
 	cmp $(VIEWS_ROOT)/lib_0p1p4/$(DESIGN).lef $(VIEWS_ROOT)/lib_0p1p3/$(DESIGN).lef
 	FLOW_VARS=$(VIEWS_VARS) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/notch/run_notch.sh $(VIEWS_ROOT)/lib_0p1p4/$(DESIGN).lef $(NOTCH_WORK)
+
+# The slack check of the views sessions must reject a copy of the logs with
+# one model session's hold at the +0.0063 ns of release 1.1 and a copy with
+# one session's log missing.
+VIEWS_SLACK_WORK ?= $(CURDIR)/build/views_slack
+
+views-slack-test:
+	rm -rf $(VIEWS_SLACK_WORK)
+	mkdir -p $(VIEWS_SLACK_WORK)
+	cp -r $(VIEWS_ROOT)/lib_0p1p4_log $(VIEWS_SLACK_WORK)/low_hold
+	sed -i -E 's/^(VIEWS model func fast setup \S+ hold )\S+/\10.0063/' $(VIEWS_SLACK_WORK)/low_hold/model_func_fast.log
+	if $(PYTHON_EXE) scripts/check_views_slack.py $(VIEWS_SLACK_WORK)/low_hold > $(VIEWS_SLACK_WORK)/low_hold.txt; then exit 1; fi
+	grep "FAIL model_func_fast: hold 0.0063 ns under 0.010" $(VIEWS_SLACK_WORK)/low_hold.txt
+	cp -r $(VIEWS_ROOT)/lib_0p1p4_log $(VIEWS_SLACK_WORK)/missing
+	rm $(VIEWS_SLACK_WORK)/missing/timing_shift_slow.log
+	if $(PYTHON_EXE) scripts/check_views_slack.py $(VIEWS_SLACK_WORK)/missing > $(VIEWS_SLACK_WORK)/missing.txt; then exit 1; fi
+	grep "FAIL timing_shift_slow: no log" $(VIEWS_SLACK_WORK)/missing.txt
+	$(foreach revision,$(REVISIONS),$(PYTHON_EXE) scripts/check_views_slack.py $(VIEWS_ROOT)/lib_$(revision)_log;)
 
 # each mode's SDC in plain OpenSTA on the netlist and SPEF of the views,
 # against the slack of the views sessions, then three bad inputs; for each
@@ -377,8 +396,8 @@ image: $(STAMPS)/place.done
 	DESIGN_ODB=$(RESULTS)/3_place.odb IMAGE=$(CURDIR)/build/$(DESIGN)_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
 
-image-routed: $(STAMPS)/eco.done
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
+image-routed: $(STAMPS)/libeco.done
+	DESIGN_ODB=$(LIBECO_RESULTS)/6_final.odb IMAGE=$(CURDIR)/build/$(DESIGN)_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/routed_image.tcl
 
 # reduced copies in doc/images, which the README and the records show
@@ -386,6 +405,51 @@ image-routed: $(STAMPS)/eco.done
 doc-images: image image-routed
 	convert build/$(DESIGN)_placed.png -resize 800x -colors 64 doc/images/placed.png
 	convert build/$(DESIGN)_routed.png -resize 800x -colors 128 doc/images/routed.png
+
+# ----------------------------------------------------------------------------
+# Pins against release 1.1
+# ----------------------------------------------------------------------------
+
+# Outline, pin sides, pin order and pin coordinates stay those of release
+# 1.1. Its commit is built as far as the floorplan in a clone of its own,
+# with the clone's build folder in RELEASE_WORK, and its pins are compared
+# with those of PIN_ODB.
+RELEASE_COMMIT ?= e132358
+RELEASE_WORK   ?= $(CURDIR)/build/release_1p1
+RELEASE_ODB    := $(RELEASE_WORK)/build/flow/results/ihp-sg13g2/$(DESIGN)/base/2_floorplan.odb
+PIN_ODB        ?= $(LIBECO_RESULTS)/6_final.odb
+PIN_WORK       ?= $(CURDIR)/build/pins
+PIN_OPENROAD   := openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: pin-compare pin-compare-bad
+
+# The release's make keeps its own build folders. Command-line variables of
+# this make reach a sub-make through MAKEFLAGS and the environment, so both
+# routes are cut, to avoid a WORK_HOME given here moving its results.
+pin-compare: MAKEOVERRIDES =
+pin-compare:
+	test -d $(RELEASE_WORK)/checkout || git clone --quiet --no-checkout $(CURDIR) $(RELEASE_WORK)/checkout
+	git -C $(RELEASE_WORK)/checkout checkout --quiet --detach $(RELEASE_COMMIT)
+	mkdir -p $(RELEASE_WORK)/build $(PIN_WORK)
+	ln -sfn ../build $(RELEASE_WORK)/checkout/build
+	env -u WORK_HOME -u KIT_DIR $(MAKE) --no-print-directory -C $(RELEASE_WORK)/checkout floorplan \
+	  NUM_CORES=2 FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
+	REFERENCE_ODB=$(RELEASE_ODB) DESIGN_ODB=$(PIN_ODB) PIN_TABLE=$(PIN_WORK)/pins.txt \
+	  $(PIN_OPENROAD) scripts/compare_pins.tcl
+
+# The comparison must reject a copy of PIN_ODB with one pin a track off and
+# another on a different layer, and a missing database, and name the faults.
+pin-compare-bad:
+	mkdir -p $(PIN_WORK)
+	DESIGN_ODB=$(PIN_ODB) BAD_ODB=$(PIN_WORK)/bad_pins.odb $(PIN_OPENROAD) tests/pins/bad_pins.tcl
+	if REFERENCE_ODB=$(PIN_ODB) DESIGN_ODB=$(PIN_WORK)/bad_pins.odb PIN_TABLE=$(PIN_WORK)/bad_pins.txt \
+	  $(PIN_OPENROAD) scripts/compare_pins.tcl > $(PIN_WORK)/bad_pins.log; then exit 1; fi
+	grep "^FAIL in_data\[0\]: reference Metal3 west .*, design Metal3 west" $(PIN_WORK)/bad_pins.log
+	grep "^FAIL clk: reference Metal4 south .*, design Metal5 south" $(PIN_WORK)/bad_pins.log
+	grep "^PINS FAIL: 2 differences" $(PIN_WORK)/bad_pins.log
+	if REFERENCE_ODB=$(PIN_WORK)/missing.odb DESIGN_ODB=$(PIN_ODB) PIN_TABLE=$(PIN_WORK)/missing.txt \
+	  $(PIN_OPENROAD) scripts/compare_pins.tcl > $(PIN_WORK)/missing.log; then exit 1; fi
+	grep "^PINS FAIL: no database at $(PIN_WORK)/missing.odb" $(PIN_WORK)/missing.log
 
 # ----------------------------------------------------------------------------
 # Scratch run with flat synthesis
@@ -420,8 +484,8 @@ ci test:
 
 # feed points of the static IR-drop check, at the chip's strap crossings
 .PHONY: power-sources
-power-sources: $(STAMPS)/eco.done
-	DESIGN_ODB=$(ECO_RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
+power-sources: $(STAMPS)/libeco.done
+	DESIGN_ODB=$(LIBECO_RESULTS)/6_final.odb SOURCES_TOML=$(CURDIR)/signoff/power_sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
 # Own checks on a final netlist and database: cell list, hold-buffer share,
@@ -439,47 +503,38 @@ define own_checks
 	$(PYTHON_EXE) scripts/scan_shift.py $(1)/6_final.v
 endef
 
-# release database: its final extraction scaled here as the ECO stage scales
-.PHONY: own-checks own-checks-eco signoff
-own-checks: $(STAMPS)/eco.done
-	mkdir -p $(OWN_CHECKS)
-	$(PYTHON_EXE) scripts/scale_spef.py $(ECO_RESULTS)/7_eco_after.spef $(OWN_CHECKS)/release_slow.spef 1.12
-	$(PYTHON_EXE) scripts/scale_spef.py $(ECO_RESULTS)/7_eco_after.spef $(OWN_CHECKS)/release_fast.spef 0.88
-	$(call own_checks,$(ECO_RESULTS),$(OWN_CHECKS)/release_slow.spef,$(OWN_CHECKS)/release_fast.spef,$(KIT_DIR))
+# The signed-off database (the library ECO's), with the scaled extraction
+# that its stage wrote, on both revisions.
+.PHONY: own-checks signoff
+own-checks: $(STAMPS)/libeco.done
+	$(call own_checks,$(LIBECO_RESULTS),$(LIBECO_RESULTS)/8_libeco_after_slow.spef,$(LIBECO_RESULTS)/8_libeco_after_fast.spef,$(KIT_DIR) $(KIT_0P1P3))
 
-# library ECO database: the scaled files that its stage wrote, both revisions
-own-checks-eco: $(STAMPS)/libeco.done
-	$(call own_checks,$(LIBECO_RESULTS),$(LIBECO_RESULTS)/8_libeco_after_slow.spef,$(LIBECO_RESULTS)/8_libeco_after_fast.spef,$(KIT_0P1P4) $(KIT_DIR))
-
-# Whole sign-off from a clean checkout: every stage, the release's ECO and
-# the library ECO, the own checks of both databases, then three sign-offs
-# side by side (the release configuration on the release database, the ECO
-# configuration on the ECO database with Liberty 0.1.4 and 0.1.3), then the
-# hand-off views of the ECO database in both revisions and their tests. The
-# views follow even when a sign-off fails, because a hand-off then goes on
-# from the best routed database, and the target fails if any part fails.
+# Whole sign-off from a clean checkout: every stage with both ECOs, the own
+# checks, then the sign-off of the one database with each Liberty revision,
+# side by side, then its hand-off views in both revisions and their tests.
+# The views follow even when a sign-off fails, because a hand-off then goes
+# on from the best routed database, and the target fails if any part fails.
 # The sub-makes stand on lines of their own, so that make -n prints the
 # sign-off commands instead of running them.
 SIGNOFF_LOGS := $(WORK_HOME)/signoff_logs
-SIGNOFF_RUNS := release:signoff/$(DESIGN).toml \
-                eco-0p1p4:signoff/$(DESIGN)_eco.toml \
-                eco-0p1p3:signoff/$(DESIGN)_eco.toml@-D@revision=0p1p3
+SIGNOFF_RUNS := 0p1p4:signoff/$(DESIGN).toml \
+                0p1p3:signoff/$(DESIGN).toml@-D@revision=0p1p3
 
-signoff: power-sources own-checks own-checks-eco
+signoff: power-sources own-checks
 	mkdir -p $(SIGNOFF_LOGS)
-	$(foreach run,$(SIGNOFF_RUNS),( signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 5 --record \
+	$(foreach run,$(SIGNOFF_RUNS),( signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 6 --record \
 	  > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status ) & ) wait
 	$(foreach run,$(SIGNOFF_RUNS),tail -n 1 $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log;)
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory notch-test views-sdc-test
+	$(MAKE) --no-print-directory notch-test views-sdc-test views-slack-test
 	$(foreach run,$(SIGNOFF_RUNS),test "$$(cat $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status)" = 0;)
 	$(MAKE) --no-print-directory record-rows
 
-# The three runs record side by side into one file: each configuration must
+# The two runs record side by side into one file: each configuration must
 # have its rows there (RECORD_FILE names another file for a test).
 RECORD_FILE  ?= runs/signoff.csv
-RECORD_NAMES := $(DESIGN) $(DESIGN)_eco-0p1p4 $(DESIGN)_eco-0p1p3
+RECORD_NAMES := $(DESIGN)-0p1p4 $(DESIGN)-0p1p3
 .PHONY: record-rows
 record-rows:
 	@for name in $(RECORD_NAMES); do \

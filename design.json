@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -34,18 +34,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=config",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both +seed=1",
-      "+test=framing",
-      "+test=fractional",
-      "+test=edges",
-      "+test=signs",
-      "+test=extremes",
-      "+test=backpressure"
+      "+test=workload +period_ns=8.0",
+      "+test=stalls +seed=1 +period_ns=8.0",
+      "+test=config +period_ns=8.0",
+      "+test=reset_core +period_ns=8.0",
+      "+test=reset_apb +period_ns=8.0",
+      "+test=reset_both +seed=1 +period_ns=8.0",
+      "+test=framing +period_ns=8.0",
+      "+test=fractional +period_ns=8.0",
+      "+test=edges +period_ns=8.0",
+      "+test=signs +period_ns=8.0",
+      "+test=extremes +period_ns=8.0",
+      "+test=backpressure +period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

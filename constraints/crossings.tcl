@@ -5,11 +5,11 @@
 # Configuration and status cross as held buses, each qualified by a toggle
 # through a two-stage synchronizer. The bus and its toggle leave on the same
 # edge, and the receiving side captures the bus two of its own edges after the
-# first stage samples the toggle, at least 17.39 ns later on clk and 40 ns on
+# first stage samples the toggle, at least 16.0 ns later on clk and 40 ns on
 # pclk. One clk period therefore bounds every crossing path, which leaves a
 # full clk period for setup, uncertainty and the skew between the synchronizer
 # and the capture register.
-set crossing_bound 8.695
+set crossing_bound 8.000
 
 set clk_registers  [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]

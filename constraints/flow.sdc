@@ -14,9 +14,12 @@ unset_case_analysis [get_ports scan_en]
 
 # The scan enable is timed on clk, and the clk and pclk edges at functional
 # periods come within 20 ps of each other. Its paths into the pclk chain are
-# therefore bounded here and only timed in shift, where both clocks run at
-# 40 ns. Hold stays checked on these paths.
-set_max_delay $clk_period -from [get_ports scan_en] -to [all_registers -clock pclk]
+# therefore bounded here at two clk periods, well inside the 24 ns that the
+# shift mode leaves them at 40 ns, where alone they are timed. At one period
+# of the 125 MHz grade the flow read -0.29 ns on them (run grade_125) and
+# would have sized the enable tree for a functional path that does not
+# exist. Hold stays checked on these paths.
+set_max_delay [expr {2 * $clk_period}] -from [get_ports scan_en] -to [all_registers -clock pclk]
 
 # ----------------------------------------------------------------------------
 # Resets

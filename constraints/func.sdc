@@ -1,5 +1,6 @@
 # ============================================================================
-# func.sdc : functional mode, clk 115 MHz and pclk 50 MHz
+# func.sdc : functional mode, clk 125 MHz (speed grade of release 2.0) and
+#            pclk 50 MHz
 # ============================================================================
 
 set constraint_folder [file dirname [info script]]
@@ -8,7 +9,7 @@ set constraint_folder [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period  8.695
+set clk_period  8.000
 set pclk_period 20.0
 source [file join $constraint_folder common.tcl]
 

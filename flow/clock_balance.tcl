@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_balance.tcl : SRAM clock pins against their capture registers
+# clock_balance.tcl : SRAM and gated clock branches against registers
 # ============================================================================
 
 # Largest lead of an SRAM clock over its capture registers in ns. A small
@@ -28,6 +28,9 @@ proc sram_capture_registers { sram } {
   for { set depth 0 } { $depth < 6 && [llength $nets] } { incr depth } {
     set next [list]
     foreach net $nets {
+      if { $net eq "NULL" } {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if { ![$iterm isInputSignal] } {
           continue
@@ -114,6 +117,107 @@ proc balance_sram_clocks { report_path } {
     puts $report [format "%-36s %9d %10.3f %10.3f %7d" $name [llength $registers] $before $offset $changes]
     utl::info FLW 941 [format "%s clock %+.3f ns against its %d capture registers, %d changes" \
       $name $offset [llength $registers] $changes]
+  }
+  close $report
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# Largest lead of a gated branch over the ungated registers of its unit in
+# ns. The tree builder hangs the clock gates on the macro tree, so the lane
+# MACs were clocked 0.54 ns ahead of the select registers that launch into
+# them (run signoff_clean1), which took that much from the lane's longest
+# path.
+set ::gate_clock_lead_max 0.15
+set ::gate_clock_buffer   sg13g2_buf_4
+
+proc is_register { inst } {
+  return [expr { [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" }]
+}
+
+# Register clock pins below a gate, through the tree's buffers.
+proc gated_clock_pins { gate } {
+  set pins [list]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] } {
+    set next [list]
+    foreach net $nets {
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_register $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
+          lappend pins [$iterm getName]
+        } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [clock_arrival $pin] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# A gate whose registers lead the ungated registers of the same unit (the
+# gate's hierarchy) gets buffers on its clock pin, one at a time.
+proc balance_gated_clocks { report_path } {
+  set report [open $report_path w]
+  puts $report [format "%-40s %6s %8s %10s %10s %7s" Gate Gated Ungated "Before ns" "After ns" Changes]
+
+  set block [ord::get_db_block]
+  foreach gate [$block getInsts] {
+    if { ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set name  [$gate getName]
+    set unit  [string range $name 0 [string last / [string range $name 0 [string last / $name]-1]]]
+    set gated [gated_clock_pins $gate]
+    set lookup [dict create]
+    foreach pin $gated {
+      dict set lookup $pin 1
+    }
+    set ungated [list]
+    foreach inst [$block getInsts] {
+      set pin "[$inst getName]/CLK"
+      if { [string first $unit [$inst getName]] == 0 && [is_register $inst] \
+        && ![dict exists $lookup $pin] && ![$inst isBlock] } {
+        lappend ungated $pin
+      }
+    }
+    if { ![llength $gated] || ![llength $ungated] } {
+      close $report
+      utl::error FLW 942 "No gated or ungated registers found for $name"
+    }
+
+    set before  [expr { [mean_arrival $gated] - [mean_arrival $ungated] }]
+    set offset  $before
+    set changes 0
+    while { $offset < -$::gate_clock_lead_max && $changes < 6 } {
+      insert_buffer -buffer_cell $::gate_clock_buffer -load_pins [get_pins "$name/CLK"] \
+        -buffer_name "gate_clock_delay" -net_name "gate_clock_delay"
+      estimate_parasitics -placement
+      set offset [expr { [mean_arrival $gated] - [mean_arrival $ungated] }]
+      incr changes
+    }
+
+    puts $report [format "%-40s %6d %8d %10.3f %10.3f %7d" $name [llength $gated] [llength $ungated] \
+      $before $offset $changes]
+    utl::info FLW 943 [format "%s branch %+.3f ns against %d ungated registers of %s, %d changes" \
+      $name $offset [llength $ungated] $unit $changes]
   }
   close $report
 }

@@ -65,7 +65,7 @@ export SYNTH_HIERARCHICAL      = 1
 export ABC_AREA                = 1
 
 # core clock for ABC in ps, since the SDC sets its period through a variable
-export ABC_CLOCK_PERIOD_IN_PS  = 8695
+export ABC_CLOCK_PERIOD_IN_PS  = 8000
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_repair.tcl : SRAM clock balance and repair after the tree
+# cts_repair.tcl : clock balance and repair after the tree
 # ============================================================================
 
 # Sourced by ORFS inside a procedure at the end of the tree step, so shared
@@ -16,8 +16,11 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Gated branches and SRAM clock pins
 # ----------------------------------------------------------------------------
+
+balance_gated_clocks $::env(REPORTS_DIR)/4_gate_clock.rpt
+estimate_parasitics -placement
 
 balance_sram_clocks $::env(REPORTS_DIR)/4_sram_clock.rpt
 estimate_parasitics -placement

@@ -1,20 +1,20 @@
 # ============================================================================
-# lib_eco.tcl : timing ECO of the released database for the kit's standard-cell
-#               Liberty 0.1.4, which keeps it closed with revision 0.1.3
+# lib_eco.tcl : timing ECO of the routed database on both standard-cell
+#               Liberty revisions, the kit's 0.1.4 and the platform's 0.1.3
 # ============================================================================
 
 # Run by make lib-eco as the flow variant libeco, with the corners of both
-# revisions loaded: slow, typ and fast from the 0.1.4 copies and slow_0p1p3,
-# typ_0p1p3 and fast_0p1p3 from the flow's 0.1.3 copies. It starts from the
-# release database (variant eco), which it never writes, and may only add
-# hold buffers and resize cells. flow/eco.tcl, the release's own ECO, stays
-# as it was, so that make rebuilds the release database unchanged.
+# revisions loaded: slow, typ and fast from the 0.1.4 copies, on which the
+# flow implements, and slow_0p1p3, typ_0p1p3 and fast_0p1p3 from the 0.1.3
+# copies. It starts from the routed and repaired database (variant eco),
+# which it never writes, and may only add hold buffers and resize cells. Its
+# result is the database that the sign-off judges with either revision.
 
 # The ECO runs in rounds, a session each (LIBECO_ROUND 1, 2, ...): a round
 # repairs, routes the changed nets and extracts, and the next one starts
 # from that database and its extraction, because extraction in the session
 # that routed drops the router's patches (DRT-1010 in a later route). Round 1
-# starts from the release database and its final extraction. A round whose
+# starts from the eco variant's database and its final extraction. A round whose
 # start already meets the targets ends the ECO without a change, and so does
 # a round whose result meets them; make stops at the first that does.
 
@@ -31,6 +31,10 @@ if { $round == 1 } {
   set start_odb  8_libeco_round[expr { $round - 1 }].odb
   set start_spef $results/8_libeco_round[expr { $round - 1 }].spef
 }
+# Ports are timed without driving cells, as in the hand-off's timing models.
+# Inputs and the clock then arrive earlier, which is the harder case for hold
+# at the port registers (release 1.1's model session read +0.0063 ns there).
+set ::views_timing_model 1
 load_design $start_odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -49,7 +53,7 @@ set hold_guard  [expr { $hold_target + 0.003 }]
 
 define_process_corner -ext_model_index 0 X
 
-# The kit's extraction rules hold one process corner. As in the release's
+# The kit's extraction rules hold one process corner. As in the
 # ECO, the views and the sign-off, each corner reads it with every
 # capacitance scaled: 1.12 at slow, 0.88 at fast, nominal at typ.
 proc corner_scale { corner } {
@@ -158,7 +162,7 @@ proc finish { stem } {
 # Start of the round on both revisions
 # ----------------------------------------------------------------------------
 
-# Round 1 reads the release's final extraction, which its ECO wrote after
+# Round 1 reads the final extraction that the ECO stage wrote after
 # routing, and keeps its figures as the before of the ECO.
 set start_stem 8_libeco_round${round}_start
 read_scaled $start_spef $start_stem

@@ -181,12 +181,12 @@ module correlator_lane #(
   // Bank access pipeline
   // --------------------------------------------------------------------------
 
+  // The half and valid bits of the capture stage are kept in each MAC
+  // (lag_mac), one copy each.
   logic half_memory;
   logic valid_memory;
   logic restart_memory;
   logic finish_memory;
-  logic half_capture;
-  logic valid_capture;
   logic restart_capture;
   logic finish_capture;
   logic restart_product;
@@ -198,8 +198,6 @@ module correlator_lane #(
       valid_memory    <= 1'b0;
       restart_memory  <= 1'b0;
       finish_memory   <= 1'b0;
-      half_capture    <= 1'b0;
-      valid_capture   <= 1'b0;
       restart_capture <= 1'b0;
       finish_capture  <= 1'b0;
       restart_product <= 1'b0;
@@ -209,8 +207,6 @@ module correlator_lane #(
       valid_memory    <= valid_address;
       restart_memory  <= restart_address;
       finish_memory   <= finish_address;
-      half_capture    <= half_memory;
-      valid_capture   <= valid_memory;
       restart_capture <= restart_memory;
       finish_capture  <= finish_memory;
       restart_product <= restart_capture;
@@ -218,14 +214,12 @@ module correlator_lane #(
     end
   end
 
-  // 8-bit operand, bits 15:8 of the sample
-  logic signed [7:0] channel_sample;
-  logic [7:0]        upper_byte;
-  logic [7:0]        lower_byte;
+  // bits 15:8 of each sample of the word, the MAC's operand
+  logic [7:0] upper_byte;
+  logic [7:0] lower_byte;
 
-  assign upper_byte     = bank_data[31:24];
-  assign lower_byte     = bank_data[15:8];
-  assign channel_sample = !valid_capture ? 8'sd0 : (half_capture ? upper_byte : lower_byte);
+  assign upper_byte = bank_data[31:24];
+  assign lower_byte = bank_data[15:8];
 
   // --------------------------------------------------------------------------
   // Gated MAC array
@@ -264,8 +258,12 @@ module correlator_lane #(
   for (genvar k = 0; k < MACS_PER_LANE; k++) begin : mac
     lag_mac unit (
       .clk            (mac_clk),
+      .select_clk     (clk),
       .rst_n          (rst_n),
-      .channel_sample (channel_sample),
+      .upper_byte     (upper_byte),
+      .lower_byte     (lower_byte),
+      .half_memory    (half_memory),
+      .valid_memory   (valid_memory),
       .beamsum_sample (lag_register[MACS_PER_LANE-1-k]),
       .restart        (restart_product),
       .sum            (mac_sum[k])

@@ -26,7 +26,7 @@ proc flow_setting { settings name } {
 
 # Liberty files of one corner (slow, typ, fast) as the flow reads them. With
 # LIBERTY_DIR set, the standard-cell file is taken from that folder instead,
-# such as build/kit_0p1p4 for the kit's revision 0.1.4, and must be there.
+# such as build/kit_0p1p3 for the platform's revision 0.1.3, and must be there.
 proc corner_libraries { settings corner } {
   set libraries [list]
   foreach library [flow_setting $settings [string toupper $corner]_LIB_FILES] {

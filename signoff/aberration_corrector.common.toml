@@ -1,6 +1,6 @@
 # ============================================================================
 # aberration_corrector.common.toml : settings of the block that every sign-off
-# configuration of it shares (the release database's and the library ECO's)
+# configuration of it shares (both Liberty revisions)
 # ============================================================================
 
 design   = "design.json"
@@ -111,5 +111,5 @@ extra_rules = false
 [[extra_bench]]
 top      = "aberration_corrector_tb"
 files    = ["tb/aberration_corrector_tb.sv"]
-plusargs = ["+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
-            "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+5"]
+plusargs = ["+test=reset_core +period_ns=8.0 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=reset_both +seed=1 +period_ns=8.0 +verilator+rand+reset+2 +verilator+seed+5"]
