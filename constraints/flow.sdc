@@ -12,8 +12,9 @@ source [file join [file dirname [info script]] func.sdc]
 # net and the chain paths through the scan inputs get hold repair.
 unset_case_analysis [get_ports scan_en]
 
-# The scan enable is timed on clk, and the clk and pclk edges at functional
-# periods come within 20 ps of each other. Its paths into the pclk chain are
+# The scan enable is timed on clk, and at the functional periods a clk edge
+# meets a pclk edge every 40 ns, so a clk to pclk path gets no more time than
+# the closest pair of edges allows. Its paths into the pclk chain are
 # therefore bounded here at two clk periods, well inside the 24 ns that the
 # shift mode leaves them at 40 ns, where alone they are timed. At one period
 # of the 125 MHz grade the flow read -0.29 ns on them (run grade_125) and

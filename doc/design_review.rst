@@ -88,3 +88,48 @@ R4   Signs of profile, shift and lag        high     Positive p is added delay, 
      undefined                                       sample is x[d - s], lag L pairs it     reported at -512 against the mean of the others
                                                      with word 16 + d + L
 ==== ====================================== ======== ====================================== ================================================== ======================
+
+3 Review of the 125 MHz grade
+=============================
+
+The 125 MHz grade of release 2.0 moves the half and valid select registers
+of the lane's capture stage into each MAC, adds a balance step for the gated
+clock branches to the clock script, and tightens the core period, the
+crossing bound and a flow-only bound on the scan enable. It was reviewed as
+an architecture change, from the specification and the change alone. The
+cases raised are given in the following table, with their cover.
+
+==== ====================================== ======== ====================================== ================================================== ======================
+No.  Failing case                           Severity Fix                                    Covered by                                         Status
+==== ====================================== ======== ====================================== ================================================== ======================
+G1   Select registers moved into the MACs   remark   None needed: same inputs, reset,       The twelve bench runs at 8.000 ns (16 of 16        passed (RTL bench,
+     change the function or a latency                ungated clock and stage; the operand   items, ``FIGURE iteration_cycles 10236``), the     run fn1)
+                                                     is still zero while valid is low       sign-off's equivalence and gate-level runs
+G2   The four copies merge again if         risk     Unit boundaries kept in synthesis      Count of the flow netlist: 32 ``half_capture`` and passed (netlist count,
+     ``lag_mac`` is flattened                        (``SYNTH_HIERARCHICAL`` = 1)           32 ``valid_capture`` flip-flops                    run signoff_2p0a)
+G3   The gated-branch balance compares      risk     Balance kept as a guard; the launch    Tree report ``4_gate_clock.rpt`` and the worst     see run record
+     unit means, not the launching                   and capture arrivals of the worst      lane paths with their clock arrivals in the run    grade_125
+     registers, and can stop after six               lane paths are reported                record of the grade
+     buffers
+G4   The gated offsets are measured before  risk     Clock arrivals measured again on the   Own clock report on the final database with each   see run record
+     the SRAM step changes the macro tree            final database                         corner's extraction                                grade_125
+G5   Delaying a gated branch moves setup    risk     Sign-off times every path in both      Sign-off slack check, every mode and corner, both  see run record
+     from the MAC sums to the peak tracker           modes at every corner                  Liberty revisions                                  grade_125
+     and hold onto ungated-to-gated paths
+G6   The SRAM read budget in sections 5 and fault    Both sections now give one sum:        Sign-off slack of the bank read paths at slow      see run record
+     6.1 disagree                                    0.41 ns left for skew and clock                                                           grade_125
+                                                     derate
+G7   The bank data now fans out to four     remark   Stage-by-stage before and after of the Placed paths of runs grade_before and grade_125    passed (placement
+     multiplexers, which the budget omits            product path, from both launch points                                                     reports)
+G8   Reset recovery figures and edge counts risk     Specification labels the figures with  ``test=reset_core``, ``reset_apb`` and             passed (RTL bench);
+     measured at 115 MHz; at 8 and 20 ns             their period; the reset runs pass at   ``reset_both`` at 8.000 ns                         phase sweep open
+     the clocks meet only five phases                8.000 ns
+G9   The flow bound on scan enable to       remark   Comment corrected                      Shift-mode sign-off of the same paths at 40 ns     passed (shift timing)
+     ``pclk`` states a stale clock relation
+G10  Specification tables still describe    fault    Sections 2, 6.1, 10 and 12 updated     Reading of the specification against the change    passed
+     the old stage, ports and sizes
+==== ====================================== ======== ====================================== ================================================== ======================
+
+The bench is locked, and its clock generators keep a fixed ratio, so at
+8.000 ns and 20 ns a reset release meets only the five phase relations of
+the 40 ns common period (G8). No other bench run sweeps the clock phase.

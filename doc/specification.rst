@@ -22,8 +22,8 @@ threshold and the iteration limit.
 
 The block is one flat level, ``aberration_corrector``, in IHP SG13G2
 restricted to the approved cell list (section 11), with nine single-port SRAM
-macros. It runs from a 115 MHz core clock ``clk`` and a 50 MHz APB clock
-``pclk``. The ports, registers and the exact arithmetic are given in the
+macros. It runs from a 125 MHz core clock ``clk`` (the speed grade of
+release 2.0, section 6.1) and a 50 MHz APB clock ``pclk``. The ports, registers and the exact arithmetic are given in the
 interface document (Aberration corrector: interface). This document gives
 the organisation that implements them, the schedule, the memories, the
 floorplan and clocking, and the sizes and margins derived from them.
@@ -50,7 +50,8 @@ Unit                    Function
                         at its pins (root of the broadcast) and one leg register per leg
 ``correlator_lane`` (8) Pass control input registers, pass counter, channel addresses, lag
                         register chain, M lag MACs, peak tracker
-``lag_mac``             8x8 signed product register and 24-bit accumulator
+``lag_mac``             Half and valid select registers on the ungated clock, operand
+                        multiplexer, 8x8 signed product register and 24-bit accumulator
 ``peak_interpolator``   Leg registers, parabolic interpolation with a sequential divider, shared
                         by the eight lanes
 ``profile_unit``        64 profile entries, shift row, per-channel update, mean removal, clamp,
@@ -156,14 +157,17 @@ Cycle Beamsum path                               Channel path
 2     Macro access                               Lane pass counter
 3     Capture register at the SRAM pins (root)   Channel address register
 4     Leg register, one for each leg of the L    Macro access
-5     Lag register 0 in each lane                Capture register at the bank pins
+5     Lag register 0 in each lane                Capture register at the bank pins, half
+                                                 and valid registers in each MAC
 6     Lag register k at cycle 5 + k              Product register in each MAC
 7                                                Accumulator
 ===== ========================================== =======================================
 
 The beamsum therefore reaches the first lag register four cycles after the
 address register at the SRAM, and the channel address issues two cycles
-after it. A pass restarts the sums at lane index M - 1. The M - 1 products
+after it. Each MAC holds its own copy of the half and valid bits of the read
+word and selects its 8-bit operand from the captured word itself, so that no
+select register drives the operand multiplexers of more than one MAC. A pass restarts the sums at lane index M - 1. The M - 1 products
 before it are zero, so the sums keep their finished values for the M cycles
 after the pass ends, and no result register is needed.
 
@@ -307,8 +311,12 @@ Beamsum        RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78 Words 0 to 15 an
 
 The nine macros cover 8 x 79,720 + 49,489 = 687,248 um2. The read data of
 each macro is captured by a register at its pins with no logic in between.
-The 512x32 access takes 6.4 to 6.6 ns at the slow corner, which leaves about
-1.3 ns of the 8.695 ns period after 0.26 ns of uncertainty and the 5% derate.
+The 512x32 access takes 6.4 to 6.6 ns at the slow corner. With 0.26 ns of
+uncertainty, the 5% late derate on the access and 0.40 ns of setup at the
+scan flip-flop, 8.000 - 0.26 - 1.05 x 6.6 - 0.40 = 0.41 ns of the period
+is left for the clock skew and the derate of the clock paths. The SRAM clock
+pins are therefore balanced after the tree is built, so that no SRAM is
+clocked later than the mean of its capture registers.
 
 6 Clocks, resets and crossings
 ==============================
@@ -323,12 +331,38 @@ and late.
 ========= ================== ===========
 Clock     func               shift
 ========= ================== ===========
-``clk``   8.695 ns (115 MHz) 40 ns
+``clk``   8.000 ns (125 MHz) 40 ns
 ``pclk``  20 ns (50 MHz)     40 ns
 ========= ================== ===========
 
+Release 2.0 is the 125 MHz speed grade. Releases 1.0 and 1.1 ran ``clk`` at
+8.695 ns (115 MHz), which the 2.0 block also serves with the same views
+(integration notes). The grade's period is spent at the slow corner as given
+in the following table, for the lane's product path, the longest logic path
+of the block, with the kit's standard-cell Liberty 0.1.4.
+
+================================================ ==========
+Item                                             ns
+================================================ ==========
+Period                                           8.000
+Setup uncertainty                                0.260
+Scan flip-flop setup (``sg13g2_sdfrbpq_1``)      0.40
+Clock skew allowed, launch late against capture  0.30
+Left for clock-to-output and logic, before 5%    7.04
+Left after the 5% late derate on the data path   6.70
+================================================ ==========
+
+The product path starts at the select registers in the MAC or at the bank's
+read capture register, whose 16 operand bits each reach the four MACs of the
+lane. Clock-to-output and the operand multiplexer take about 1.2 to 1.7 ns of
+the 6.70 ns, the 8 x 8 multiplier about 3.7 ns, and the rest is left for
+wires. The bank read path is tighter, because the macro's access alone takes
+6.4 to 6.6 ns (section 5).
+
 Each lane has a clock gate (``sg13g2_slgcp_1`` behind ``clock_gate``) for its
-lag registers and MACs. It is enabled from the end of the reform of an
+lag registers and the product and accumulator registers of its MACs. The
+select registers in each MAC stay on the ungated clock, as the lane's
+pipeline does. It is enabled from the end of the reform of an
 iteration to the end of its update, through one register in the lane. The reformer has one
 for its trees, ring and holding register, enabled from the start of a reform
 to the end of its drain. The test enable of each gate is ``scan_en``, and
@@ -382,8 +416,12 @@ started. These counts hold for the
 clock ratio of the func mode and the minimum reset lengths of section 6.2.
 
 The recovery times measured in the RTL runs reset_core, reset_apb and
-reset_both are given in the following table. The interface document gives
-20 ``pclk`` cycles (400 ns) as the bound of each.
+reset_both at the 115 MHz period of releases 1.0 and 1.1 are given in the
+following table. The interface document gives 20 ``pclk`` cycles (400 ns) as
+the bound of each. Every step of a recovery counts edges of one clock, so at
+125 MHz the ``clk`` steps only get shorter, and the same runs pass at
+8.000 ns (a write after ``rst_n`` then started its transfer 107 ns after the
+release).
 
 ======================================================== ===============
 Event                                                    Measured
@@ -491,9 +529,12 @@ Path                           Design
 Bank read                      6.4 to 6.6 ns access, capture register at the pins
 Beamsum address to lag chain   4 cycles from the address register at the SRAM, channel
                                addresses 2 cycles later (section 3.3)
+Lag MAC product                select register in each MAC, 8 x 8 product in one cycle
 Lag MAC accumulate             16-bit product register into a 24-bit sum in one cycle
-Input ports                    3.5 ns outside leaves about 4.5 ns to registers at the west pins
-Output ports                   3.9 ns outside, registers at the south pins
+Input ports                    3.5 ns outside leaves about 3.8 ns to registers at the west pins
+                               at 8.000 ns (4.5 ns at 8.695 ns)
+Output ports                   3.9 ns outside leaves about 3.4 ns from the registers at the south
+                               pins at 8.000 ns (4.1 ns at 8.695 ns)
 APB                            10 ns in and out, responses from registers loaded in setup
 Corner crossings               one register stage a millimetre
 Clock crossings                held buses bounded to one ``clk`` period, no hold check

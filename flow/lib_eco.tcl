@@ -137,8 +137,35 @@ proc worst_of { figures index } {
   return $value
 }
 
+# The sign-off read the SRAM inputs 1 to 2% above OpenSTA's slew and against
+# 0.5952 ns, just under the 0.60 ns of the SRAM views (run signoff_2p0a:
+# 0.6184 ns at bank[6] A_DIN[18]), so an SRAM input net counts as over from
+# 95% of that limit on.
+set sram_slew_bound 0.57
+
+proc slow_sram_inputs { } {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+        continue
+      }
+      if { [get_property $pin slew_max] > $::sram_slew_bound } {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return $nets
+}
+
 proc closed { figures } {
-  return [expr { [worst_of $figures 0] >= 0 && [worst_of $figures 1] >= $::hold_guard }]
+  lassign [dict get $figures electrical] slew capacity fanout
+  return [expr { [worst_of $figures 0] >= 0 && [worst_of $figures 1] >= $::hold_guard \
+    && $slew + $capacity + $fanout == 0 && [dict size [slow_sram_inputs]] == 0 }]
 }
 
 # The round's result becomes the ECO's: database, DEF, netlist and the
@@ -213,6 +240,55 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Pins over a slew or capacitance limit at any corner. The ECO stage before
+# judges them on the nominal extraction, so an SRAM data pin can still be
+# over its own 0.60 ns limit at slow, where the capacitance is scaled by
+# 1.12. Each such net gets a strong buffer at its driver, which then drives
+# only the stub to it.
+proc violation_pin { name } {
+  set pattern [string map {[ \[ ] \]} $name]
+  set pin [get_pins -quiet $pattern]
+  if { $pin ne "" } {
+    return $pin
+  }
+  # bus pins of the SRAMs match only by name
+  set cell [get_cells -quiet [string map {[ \[ ] \]} [file dirname $name]]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if { [get_full_name $pin] eq $name } {
+      return $pin
+    }
+  }
+  utl::error FLW 969 "Pin $name of the violation report is not found"
+}
+
+set electrical_nets [dict create]
+set report [open $reports/8_libeco_round${round}_start_electrical.rpt]
+while { [gets $report line] >= 0 } {
+  if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [violation_pin $name]]
+  if { $net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" } {
+    dict set electrical_nets [get_full_name $net] $net
+  }
+}
+close $report
+
+set electrical_nets [dict merge $electrical_nets [slow_sram_inputs]]
+
+dict for {name net} $electrical_nets {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if { $driver eq "" } {
+    utl::warn FLW 967 "Net $name over a limit has no driving pin, left as it is"
+    continue
+  }
+  set location [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+    -buffer_name libeco_drive -net_name libeco_drive_net
+}
+utl::info FLW 968 "[dict size $electrical_nets] nets over a slew or capacitance limit buffered at their drivers"
 
 # Hold buffers only. Setup stays met at every corner of both revisions, as
 # the repair refuses a buffer that would break it.
