@@ -522,9 +522,9 @@ SIGNOFF_RUNS := 0p1p4:signoff/$(DESIGN).toml \
 
 signoff: power-sources own-checks
 	mkdir -p $(SIGNOFF_LOGS)
-	$(foreach run,$(SIGNOFF_RUNS),( signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 6 --record \
-	  > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status ) & ) wait
+	$(foreach run,$(SIGNOFF_RUNS),( status=0; signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 6 --record \
+	  > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log 2>&1 || status=$$?; \
+	  echo $$status > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status ) & ) wait
 	$(foreach run,$(SIGNOFF_RUNS),tail -n 1 $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log;)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory notch-test views-sdc-test views-slack-test

@@ -37,6 +37,9 @@ expect_failure() {
 # Function: sign-off's bench and mutants, in the background
 # ----------------------------------------------------------------------------
 
+# The sign-off's corners read the run-time Liberty copies, so they come first.
+step kit            make kit
+
 signoff run signoff/aberration_corrector.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j 6 >"$log/function.log" 2>&1 &
 function_job=$!
