@@ -110,3 +110,78 @@ placement parasitics (signoff_2p0a). The worst paths after the tree, with
 propagated clocks, were the bank read paths (+0.09 ns, ``bank[1]``), the
 divider (+0.15 ns) and the profile entries (+0.19 ns), each within 3% of the
 period.
+
+5 Routed paths
+==============
+
+Global routing read -0.46 ns (TNS -11.95 ns) on the divider, ``interpolator/step[0]``
+to ``interpolator/remainder[15]``, with a clock 0.41 ns later at launch than
+at capture: the two registers hang on branches of the register tree that
+part at its first level. The routed database of the flow's final report,
+with extraction, met setup with +0.18 ns and TNS 0, so the divider was left
+as it is (section 6). The ECO stage read -0.178 ns on its capacitance
+scaled by 1.12 at slow and ended with +0.278 ns (nominal extraction), hold
++0.041 ns, no slew, capacitance or fanout miss.
+
+The worst paths of the sign-off (run signoff_2p0a, scripts/path_summary.py
+on its reports) are given below, with the clock arrivals at the register
+clock pins:
+
+.. code-block:: text
+
+   Liberty 0.1.4, func setup, slow
+   +0.068  bank[5].store/read_data[10] -> lane[5].correlator/mac[0].unit/product[13] (D)
+           clock at launch 3.448, at capture 2.797 ns; data 6.397 ns in 26 stages
+   +0.084  bank[2].store/read_data[26] -> lane[2].correlator/mac[1].unit/product[13] (D)
+           clock at launch 3.433, at capture 3.013 ns; data 6.678 ns in 28 stages
+   +0.237  bank[6].store/sram/memory -> bank[6].store/read_data[6] (D)
+           clock at launch 3.317, at capture 2.997 ns; data 6.829 ns (macro access 6.824)
+
+   Liberty 0.1.4, func hold, fast
+   +0.034  lane[6].correlator/mac[0].unit/product[0] -> mac[2].unit/valid_capture (SCD)
+           clock at launch 1.296, at capture 1.481 ns; data 0.166 ns
+   +0.035  lane[6].correlator/lag_register[17] -> mac[2].unit/half_capture (SCD)
+           clock at launch 1.291, at capture 1.482 ns; data 0.172 ns
+
+   Liberty 0.1.3, func setup, slow
+   +0.293  bank[6].store/sram/memory -> bank[6].store/read_data[6] (D)
+           clock at launch 3.294, at capture 3.029 ns; data 6.828 ns
+
+   Liberty 0.1.3, func hold, fast
+   +0.070  lane[0].correlator/previous[11] -> lane[0].correlator/previous[15] (SCD)
+           clock at launch 1.314, at capture 1.493 ns; data 0.149 ns
+
+The worst setup path with 0.1.4 starts at a bank's read capture register in
+``segment_bank`` and ends at a MAC product, as the review expected (case G7).
+Its capture clock arrives 0.65 ns before its launch clock. The gated MAC
+branch of lane 5 was compared by the balance step with the ungated registers
+of its lane, whose mean it matched within 0.03 ns, while the bank's capture
+registers sit on the register tree 0.65 ns later (case G3). The data path
+itself, 6.397 ns, would leave about +0.7 ns with the two clocks equal. Adding
+the bank capture registers to the comparison is the next step for margin; it
+was not done, because the sign-off met the grade without it.
+
+The clock tree of ``clk`` (own clock report on the final database, each
+corner's scaled extraction, either revision within 2 ps) spans 2.844 to
+3.527 ns at slow, a skew of 0.683 ns, and 1.261 to 1.558 ns at fast, 0.296 ns,
+over 7,735 registers and 9 SRAM clock pins (SRAMs 2.885 to 3.136 ns at slow,
+1.287 to 1.373 ns at fast). ``pclk`` spans 0.515 to 0.530 ns at slow. Release
+1.1 read 0.525 ns and 0.249 ns of ``clk`` skew on its tree.
+
+6 A divider change that was not kept
+====================================
+
+Before the routed figures were in, a divider change was tried in a build of
+its own (run grade_div, 4 flow threads to global routing): each divide step
+stores its remainder already doubled, so that the shift select on
+``step == 0`` leaves the subtractor's input. It placed at +0.30 ns against
++0.22 ns, but read -0.47 ns (TNS -22.51 ns) at global routing, where the worst
+path moved to a bank read into a MAC. It was dropped, since the unchanged
+divider met setup after routing, and its bench run was stopped before it
+ended.
+
+7 Not run
+=========
+
+The grade_before build was not routed. The gate balance step was not tried
+with the bank capture registers in its comparison.

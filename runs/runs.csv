@@ -45,3 +45,11 @@ signoff_1p1,2026-12-23,1fdf911 (configuration database variable and record-rows 
 ci_trial_1p1b,2026-12-23,e132358,CI on a clean clone,,,,,,,".ci/run with an empty HOME: 9 of 9 passed in 11.5 min"
 release_1p1,2026-12-23,e132358 (clean clone; build/ empty),make signoff from a clean checkout,0.0156,,0.0134,0,0,1131801,"127 min at 8 flow threads, exit 0: SIGNOFF PASS release (29 checks), ECO 0.1.4 (30), ECO 0.1.3 (30); notch test, views SDC test of both revisions and record-rows pass; every sign-off figure equals signoff_1p1 but the RTL simulation time; release and ECO DEF and netlist byte-equal to those of signoff_1p1"
 release_1p1_bars,2026-12-23,e132358 (second clone; build folder of signoff_1p1),whole sign-off runs with --release,0.0156,,0.0134,0,0,1131801,"signoff run -j 2 --release on each configuration, side by side, 56 min: SIGNOFF PASS release 30 checks, ECO 0.1.4 31, ECO 0.1.3 31; record 16 of 16 each"
+fn1,2026-12-24,54e898f (RTL and design.json before the commit),sign-off function checks on the RTL,,,,,,,"signoff --only lock,design,bench,coverage,mutants at +period_ns=8.0: bench 16 of 16, FIGURE iteration_cycles 10236, lines 99.8% branches 99.5%, mutants 29 of 30 and 19 of 20"
+grade_before,2026-12-24,54e898f constraints and kit with the RTL of e132358,placement and tree at 8.000 ns,0.14,0,,,,,"placed worst +0.14 ns: lane[4] half_capture to mac[0] product[15], 3.47 ns before the multiplier; after the tree and repair the clk group read +0.09 ns (bank[5] read) and the pclk group -0.29 ns (scan_en to pclk SCE under the flow's one-period bound)"
+grade_125,2026-12-24,54e898f RTL (flow.sdc of the earlier bound),placement at 8.000 ns,0.22,0,,,,,"select registers copied into each MAC: worst placed path interpolator lane[2] to remainder[26] +0.22 ns; worst MAC product path +1.07 ns (bank[5] read_data[25] to lane[5] mac[0] product[13]), 0.93 ns gained"
+grade_div,2026-12-24,54e898f with a divider change (not kept),global route at 8.000 ns,-0.47,-22.51,,,,,"remainder stored doubled: placed +0.30 ns, global route -0.47 ns at bank[2] read to lane[2] mac[1] product[13]; dropped, since the unchanged divider met setup after routing"
+signoff_2p0a,2026-12-24,54e898f (clean clone; build/ empty),make signoff from a clean checkout,0.0675,,0.0343,0,0,1148771,"8 flow threads: global route -0.46 ns, routed +0.18 ns, ECO +0.278 / hold +0.041, library ECO closed without change; SIGNOFF FAIL in both revisions (28 passed, failed electrical): SRAM A_DIN slew 0.6184 and 0.6048 ns against 0.5952 at slow; 0.1.3 setup +0.2929 hold +0.0700; views, notch, views SDC and views slack tests pass; make exit 1"
+libeco_2p0_trial,2026-12-24,b4b6b26 lib_eco.tcl on a copy of signoff_2p0a's ECO database,library ECO round 1,0.117,,0.032,,0,,"4 threads: the two SRAM input nets buffered at their drivers (2 sg13g2_buf_8, 4 nets rerouted), electrical 0 after extraction, no SRAM input above 0.57 ns, closed in one round; run from a copy of the script, after a first trial of the slew part alone had closed too and then stopped with a Tcl error because the script was edited while it ran"
+ci_trial_2p0,2026-12-24,7d90eee (clean clone),CI on a clean clone,,,,,,,".ci/run with an empty HOME: 10 of 10 passed in about 15 min; the trial of b4b6b26 before it failed the function sign-off, which started before the kit's Liberty copies existed"
+pins_1p1,2026-12-24,7d90eee scripts; e132358 built to the floorplan,pin comparison,,,,,,,"make pin-compare: 319 pins (392 shapes) of release_2p0's final database equal to release 1.1's in name, layer, edge and coordinates; outlines equal; pin-compare-bad rejects two planted faults and a missing database"
