@@ -107,18 +107,18 @@ G1   Select registers moved into the MACs   remark   None needed: same inputs, r
                                                      is still zero while valid is low       sign-off's equivalence and gate-level runs
 G2   The four copies merge again if         risk     Unit boundaries kept in synthesis      Count of the flow netlist: 32 ``half_capture`` and passed (netlist count,
      ``lag_mac`` is flattened                        (``SYNTH_HIERARCHICAL`` = 1)           32 ``valid_capture`` flip-flops                    run signoff_2p0a)
-G3   The gated-branch balance compares      risk     Balance kept as a guard; the launch    Tree report ``4_gate_clock.rpt`` and the worst     see run record
-     unit means, not the launching                   and capture arrivals of the worst      lane paths with their clock arrivals in the run    grade_125
-     registers, and can stop after six               lane paths are reported                record of the grade
-     buffers
-G4   The gated offsets are measured before  risk     Clock arrivals measured again on the   Own clock report on the final database with each   see run record
-     the SRAM step changes the macro tree            final database                         corner's extraction                                grade_125
-G5   Delaying a gated branch moves setup    risk     Sign-off times every path in both      Sign-off slack check, every mode and corner, both  see run record
-     from the MAC sums to the peak tracker           modes at every corner                  Liberty revisions                                  grade_125
+G3   The gated-branch balance compares      risk     Balance kept as a guard; the launch    Tree report ``4_gate_clock.rpt`` and the worst     confirmed: the worst
+     unit means, not the launching                   and capture arrivals of the worst      lane paths with their clock arrivals (run          setup path (+0.068 ns)
+     registers, and can stop after six               lane paths are reported                release_2p0, record grade_125)                     has 0.65 ns of skew
+     buffers                                                                                                                                   against it; open
+G4   The gated offsets are measured before  risk     Clock arrivals measured again on the   Own clock report on the final database with each   passed (run
+     the SRAM step changes the macro tree            final database                         corner's extraction                                release_2p0)
+G5   Delaying a gated branch moves setup    risk     Sign-off times every path in both      Sign-off slack check, every mode and corner, both  passed (run
+     from the MAC sums to the peak tracker           modes at every corner                  Liberty revisions                                  release_2p0)
      and hold onto ungated-to-gated paths
-G6   The SRAM read budget in sections 5 and fault    Both sections now give one sum:        Sign-off slack of the bank read paths at slow      see run record
-     6.1 disagree                                    0.41 ns left for skew and clock                                                           grade_125
-                                                     derate
+G6   The SRAM read budget in sections 5 and fault    Both sections now give one sum:        Sign-off slack of the bank read paths at slow      passed (+0.237 ns
+     6.1 disagree                                    0.41 ns left for skew and clock                                                           with 0.1.4, run
+                                                     derate                                                                                    signoff_2p0a)
 G7   The bank data now fans out to four     remark   Stage-by-stage before and after of the Placed paths of runs grade_before and grade_125    passed (placement
      multiplexers, which the budget omits            product path, from both launch points                                                     reports)
 G8   Reset recovery figures and edge counts risk     Specification labels the figures with  ``test=reset_core``, ``reset_apb`` and             passed (RTL bench);

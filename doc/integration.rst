@@ -23,9 +23,9 @@ corrector: design specification).
 ================
 
 The views handed to the chip are listed in the following table. All except
-the cell-list files are written from the final routed database, that of the
-library ECO (release 1.1), which closes the block on both revisions of the
-SG13G2 standard-cell Liberty (section 2.5).
+the cell-list files are written from the final routed database of release
+2.0, that of the library ECO, which closes the block at 125 MHz on both
+revisions of the SG13G2 standard-cell Liberty (section 2.5).
 
 =============== ==================================================================================
 View            Content
@@ -116,7 +116,7 @@ as extracted. The slow and fast files keep the resistance and scale every
 ground and coupling capacitance by 1.12 and 0.88, as the ECO stage reads the
 routed parasitics and as the sign-off times its corners. The wire
 capacitance of the sign-off's extraction of the same database at these
-corners is 490.64, 438.07 and 385.50 pF (run signoff_1p1).
+corners is 520.74, 464.95 and 409.15 pF (run release_2p0).
 
 Each timing model is written by ``write_timing_model`` in a session that
 holds only its corner's Liberty and SPEF, because with several corners loaded
@@ -139,25 +139,26 @@ committed SDC takes each port budget against the mean clock arrival at the
 block's registers (section 7). Each written SDC ties it, by
 ``-reference_pin``, to the register clock pin nearest that mean at its own
 corner, as the sign-off does when it times that corner. The pins are given in
-the following table (run signoff_1p1).
+the following table (run release_2p0).
 
-======== ====== =========================================================== ===========================================
-Revision Corner ``clk``                                                     ``pclk``
-======== ====== =========================================================== ===========================================
-0.1.4    slow   ``lane[2].correlator/mac[1].unit/sum[6]$_DFF_PN0_/CLK``     ``registers/prdata[16]$_DFFE_PN0P_/CLK``
-0.1.4    typ    ``reformer/bank_sample[1].previous_word[23]$_DFF_P_/CLK``   ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK``
-0.1.4    fast   ``lane[0].correlator/ending_base[0]$_DFFE_PN0P_/CLK``       ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
-0.1.3    slow   ``lane[2].correlator/mac[3].unit/product[4]$_DFF_PN0_/CLK`` ``registers/prdata[16]$_DFFE_PN0P_/CLK``
-0.1.3    typ    ``reformer/bank_sample[2].current_word[28]$_DFF_P_/CLK``    ``crossing/apb_cycles[11]$_DFFE_PN0P_/CLK``
-0.1.3    fast   ``lane[5].correlator/peak_value[9]$_DFFE_PN0P_/CLK``        ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
-======== ====== =========================================================== ===========================================
+======== ====== ========================================================= ===================================================
+Revision Corner ``clk``                                                   ``pclk``
+======== ====== ========================================================= ===================================================
+0.1.4    slow   ``lane[7].correlator/half_memory$_DFF_PN0_/CLK``          ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
+0.1.4    typ    ``lane[6].correlator/mac[2].unit/sum[14]$_DFF_PN0_/CLK``  ``registers/register_threshold[6]$_DFFE_PN0P_/CLK``
+0.1.4    fast   ``profile/difference[4]$_DFFE_PN0P_/CLK``                 ``registers/pready$_DFF_PN0_/CLK``
+0.1.3    slow   ``reformer/bank_sample[1].current_word[1]$_DFF_P_/CLK``   ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
+0.1.3    typ    ``profile/entry[74]$_DFFE_PN0P_/CLK``                     ``registers/register_threshold[6]$_DFFE_PN0P_/CLK``
+0.1.3    fast   ``reformer/bank_sample[2].previous_word[25]$_DFF_P_/CLK`` ``registers/pready$_DFF_PN0_/CLK``
+======== ====== ========================================================= ===================================================
 
 The chip should read the SDC of each corner with that corner's Liberty and
 SPEF. One SDC for all corners does not reproduce the block's budgets: no
 register lies near the mean arrival of ``clk`` at all three corners (the best
-over all three lies 17 ps from it at slow), and with the typ SDC of Liberty
-0.1.4 the fast corner read 0.0257 ns less setup slack on a port path than the
-sign-off (run signoff_1p1, before the SDC was split by corner). The hand-off
+over all three lay 17 ps from it at slow in release 1.1), and with the typ
+SDC of Liberty 0.1.4 the fast corner read 0.0257 ns less setup slack on a
+port path than the sign-off (run signoff_1p1, before the SDC was split by
+corner). The hand-off
 SDC therefore needs no procedure of the sign-off tool. ``constraints/*.sdc`` remain the constraints of the block's own
 flow and sign-off.
 
@@ -176,64 +177,64 @@ a missing SPEF are rejected.
 The timing sessions of the views read the constraints as the sign-off reads
 them. Their worst slack, over every endpoint and over the paths from register
 to register (SRAMs included), is given in the following table for each
-revision, in ns (run signoff_1p1). Over every endpoint they equal the
+revision, in ns (run release_2p0). Over every endpoint they equal the
 sign-off's figures of the same database and revision to the digits shown,
 and the SDC test read the same figures in plain OpenSTA.
 
 ======== ===== ====== ======== =============== ======== ==============
 Revision Mode  Corner Setup    Setup, internal Hold     Hold, internal
 ======== ===== ====== ======== =============== ======== ==============
-0.1.4    func  slow   +0.0156  +0.0156         +0.0788  +0.0788
-0.1.4    func  typ    +2.4453  +3.2984         +0.0588  +0.0588
-0.1.4    func  fast   +3.1841  +5.1489         +0.0134  +0.0134
-0.1.4    shift slow   +7.4291  +7.4291         +0.0788  +0.0788
-0.1.4    shift typ    +7.9321  +7.9321         +0.0588  +0.0588
-0.1.4    shift fast   +8.2135  +8.2135         +0.0134  +0.0134
-0.1.3    func  slow   +0.3600  +0.3600         +0.1527  +0.1527
-0.1.3    func  typ    +2.5783  +3.5398         +0.1179  +0.1179
-0.1.3    func  fast   +3.2774  +5.3627         +0.0639  +0.0639
-0.1.3    shift slow   +7.4337  +7.4337         +0.1527  +0.1527
-0.1.3    shift typ    +7.9352  +7.9352         +0.1179  +0.1179
-0.1.3    shift fast   +8.2163  +8.2163         +0.0639  +0.0639
+0.1.4    func  slow   +0.0675  +0.0675         +0.1935  +0.1935
+0.1.4    func  typ    +1.9464  +3.0032         +0.1111  +0.1111
+0.1.4    func  fast   +2.6016  +4.6882         +0.0343  +0.0343
+0.1.4    shift slow   +6.7138  +6.7138         +0.1935  +0.1935
+0.1.4    shift typ    +7.2390  +7.2390         +0.1110  +0.1110
+0.1.4    shift fast   +7.5196  +7.5196         +0.0343  +0.0343
+0.1.3    func  slow   +0.3287  +0.3287         +0.2669  +0.2669
+0.1.3    func  typ    +2.0624  +3.2352         +0.1500  +0.1500
+0.1.3    func  fast   +2.6868  +4.8726         +0.0700  +0.0700
+0.1.3    shift slow   +6.7235  +6.7235         +0.2669  +0.2669
+0.1.3    shift typ    +7.2421  +7.2421         +0.1500  +0.1500
+0.1.3    shift fast   +7.5222  +7.5222         +0.0700  +0.0700
 ======== ===== ====== ======== =============== ======== ==============
 
 The model sessions leave the port drivers out, so the clock enters with an
-ideal edge and their figures differ from the block's. Their worst internal
-slack is given in the following table, in ns (run signoff_1p1). Over every
-endpoint, the func model session of Liberty 0.1.4 at fast reads +0.0063 ns of
-hold on a port path, against +0.0134 ns in the timing session; the chip's
-timing of the model's arcs with its own drivers decides that margin.
+ideal edge and their figures differ from the block's. Their worst slack over
+every endpoint and from register to register is given in the following
+table, in ns (run release_2p0). ``make views-slack-test`` holds every
+session of both tables to setup >= 0 and hold >= +0.010 ns, and the library
+ECO closes hold in the same view, without port drivers.
 
-======== ====== ====== ====== ======
-Revision Mode   Corner Setup  Hold
-======== ====== ====== ====== ======
-0.1.4    func   slow   +0.064 +0.128
-0.1.4    func   typ    +3.328 +0.084
-0.1.4    func   fast   +5.164 +0.028
-0.1.4    shift  slow   +7.429 +0.128
-0.1.4    shift  typ    +7.932 +0.084
-0.1.4    shift  fast   +8.214 +0.028
-0.1.3    func   slow   +0.402 +0.195
-0.1.3    func   typ    +3.565 +0.130
-0.1.3    func   fast   +5.375 +0.064
-0.1.3    shift  slow   +7.434 +0.195
-0.1.3    shift  typ    +7.935 +0.130
-0.1.3    shift  fast   +8.216 +0.064
-======== ====== ====== ====== ======
+======== ====== ====== ======= ======= ======== ========
+Revision Mode   Corner Setup   Hold    Setup,   Hold,
+                                       internal internal
+======== ====== ====== ======= ======= ======== ========
+0.1.4    func   slow   +0.1186 +0.2369 +0.119   +0.237
+0.1.4    func   typ    +2.0190 +0.1114 +3.034   +0.111
+0.1.4    func   fast   +2.6439 +0.0385 +4.705   +0.038
+0.1.4    shift  slow   +6.7138 +0.2369 +6.714   +0.237
+0.1.4    shift  typ    +7.2390 +0.1114 +7.239   +0.111
+0.1.4    shift  fast   +7.5196 +0.0385 +7.520   +0.038
+0.1.3    func   slow   +0.3402 +0.2790 +0.340   +0.279
+0.1.3    func   typ    +2.1268 +0.1500 +3.262   +0.150
+0.1.3    func   fast   +2.7254 +0.0700 +4.886   +0.070
+0.1.3    shift  slow   +6.7235 +0.2790 +6.723   +0.279
+0.1.3    shift  typ    +7.2421 +0.1500 +7.242   +0.150
+0.1.3    shift  fast   +7.5222 +0.0700 +7.522   +0.070
+======== ====== ====== ======= ======= ======== ========
 
 2.5 Liberty revision
 --------------------
 
-Release 1.0 was closed against revision 0.1.3 of the SG13G2 standard-cell
-Liberty, the copy that the flow's platform holds; with the kit's revision
-0.1.4 it missed hold by 0.015 ns at fast. Release 1.1 is the same block after
-a timing ECO (274 hold buffers, no other change), signed off with either
-revision: hold +0.0134 ns and setup +0.0156 ns with 0.1.4, hold +0.0639 ns and
-setup +0.3600 ns with 0.1.3 (run signoff_1p1). The chip may time the block
-with the revision that its own flow uses, taking the Liberty models and SDC
-files of the matching folder: ``lib_0p1p4/`` with 0.1.4, the kit's revision,
-and ``lib_0p1p3/`` with 0.1.3. The other files are the same in both folders.
-Each folder's models were timed with its revision only.
+Release 2.0 is implemented on revision 0.1.4 of the SG13G2 standard-cell
+Liberty, the kit's, from synthesis on, and its database is signed off with
+0.1.4 and with 0.1.3, the copy that the flow's platform holds (run
+release_2p0): setup +0.0675 ns and hold +0.0343 ns with 0.1.4, setup
++0.3287 ns and hold +0.0700 ns with 0.1.3. The chip may time the block with
+the revision that its own flow uses, taking the Liberty models and SDC files
+of the matching folder: ``lib_0p1p4/`` with 0.1.4 and ``lib_0p1p3/`` with
+0.1.3. The other files are the same in both folders. Each folder's models
+were timed with its revision only.
 
 3 Outline
 =========
@@ -304,7 +305,7 @@ crossings.
 ========= ======= ================== ========== ====================
 Clock     Pin     func               shift      Domain
 ========= ======= ================== ========== ====================
-``clk``   south   8.695 ns (115 MHz) 40 ns      core, streams, scan
+``clk``   south   8.000 ns (125 MHz) 40 ns      core, streams, scan
                                                 chains 0 to 14
 ``pclk``  south   20 ns (50 MHz)     40 ns      APB, scan chain 15
 ========= ======= ================== ========== ====================
@@ -312,6 +313,14 @@ Clock     Pin     func               shift      Domain
 Each clock is assumed to arrive at its pin from a driver like
 ``sg13g2_buf_4``, with 0.26 ns of setup and 0.05 ns of hold uncertainty. The
 insertion delay of each tree is given in the Liberty model.
+
+The block is signed off at 125 MHz and serves a 115 MHz chip (8.695 ns, the
+period of releases 1.0 and 1.1) with the same views. Such a chip reads the
+same SDC files and sets the ``clk`` period to 8.695 ns in its own
+constraints, or keeps 8.000 ns, which is the harder case. The port budgets
+are fixed times (section 7) and do not scale with the period, except the
+core scan budget, which is 40% of the period: 3.2 ns at 8.000 ns against
+3.48 ns at 8.695 ns.
 
 5.2 Resets
 ----------
@@ -323,7 +332,7 @@ clock must run while the reset is low for the reset to act.
 =========== ======= ============================= ==========================================
 Reset       Clock   Minimum low time              Effect at release
 =========== ======= ============================= ==========================================
-``rst_n``   clk     4 ``clk`` cycles (34.8 ns)    ``in_ready`` stays low until the core
+``rst_n``   clk     4 ``clk`` cycles (32 ns)      ``in_ready`` stays low until the core
                                                   holds a fresh configuration, within
                                                   20 ``pclk`` cycles
 ``presetn`` pclk    4 ``pclk`` cycles (80 ns)     Register defaults reach the core within
@@ -386,7 +395,7 @@ Result stream      ``out_*``                                  clk     3.9 ns    
 APB                ``psel``, ``penable``, ``pwrite``,         pclk    10 ns        16 ns   20 fF
                    ``paddr``, ``pwdata``, ``prdata``,
                    ``pready``, ``pslverr``
-Core scan          ``scan_en``, ``scan_in[14:0]``,            clk     3.48 ns      16 ns   20 fF
+Core scan          ``scan_en``, ``scan_in[14:0]``,            clk     3.2 ns       16 ns   20 fF
                    ``scan_out[14:0]``
 APB scan           ``scan_in[15]``, ``scan_out[15]``          pclk    8 ns         16 ns   20 fF
 Resets             ``rst_n``, ``presetn``                     own     asynchronous 16 ns   20 fF
@@ -402,18 +411,16 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-This is release 1.1, commit e132358: the block of release 1.0 (commit
-20e0f9b) after the timing ECO for the kit's standard-cell Liberty 0.1.4. Its
-database signed off with revision 0.1.4 and with revision 0.1.3, and the
-release 1.0 database, rebuilt unchanged, with its own configuration (run
-signoff_1p1, and from a clean checkout at the release commit, run
-release_1p1). The views of section 2 are those that ``make signoff`` writes
-from the ECO database, and the pin and strap positions above are those of the
-final layout, which the ECO left unchanged. With Liberty 0.1.4 and each
-corner's scaled SPEF, the clock insertion delay of ``clk`` at the registers
-is 2.707 to 3.232 ns at the slow corner and 1.204 to 1.453 ns at the fast
-corner, with the SRAM clock pins at 2.924 to 3.011 ns and 1.314 to 1.334 ns
-(run signoff_1p1). The worst hold slack inside the block is +0.0134 ns at the
-fast corner with 0.1.4 and +0.0639 ns with 0.1.3, so the chip should keep its
-own clock skew at the block's pins small. The project README gives the
-figures and the open items.
+This is release 2.0, the 125 MHz speed grade, implemented on the kit's
+standard-cell Liberty 0.1.4 from synthesis and signed off on one database
+with revision 0.1.4 and with revision 0.1.3 (run release_2p0, from a clean
+checkout of the release commit). The outline, notch, pin sides, pin order and
+pin coordinates equal those of release 1.1 (run pins_1p1). The views of
+section 2 are those that ``make signoff`` writes from the final database.
+With Liberty 0.1.4 and each corner's scaled SPEF, the clock insertion delay
+of ``clk`` at the registers is 2.844 to 3.527 ns at the slow corner and 1.261 to 1.558 ns
+at the fast corner, with the SRAM clock pins at 2.885 to 3.136 ns and 1.287 to 1.373 ns. The
+worst hold slack inside the block is +0.0343 ns at the fast corner with
+0.1.4 and +0.0700 ns with 0.1.3, and the timing models' own sessions read at
+least +0.0385 ns, so the chip should keep its own clock skew at the block's
+pins small. The project README gives the figures and the open items.

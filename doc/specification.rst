@@ -603,7 +603,12 @@ are flip-flops with load enables.
 
 The RTL is frozen at commit 494f2ad. Later RTL changes need a reason from a
 report, a review finding or a failing test. The outline of section 7 is
-derived from the flow's netlist of that RTL.
+derived from the flow's netlist of that RTL. Release 2.0 changes it once, at
+commit 54e898f: the select registers of the lane's capture stage are copied
+into each MAC, because the placed report at 8.000 ns put 3.47 ns of the
+lane's product path ahead of the multiplier (run grade_125). The unit
+counts of the table above are those of the frozen RTL; the change adds six
+flip-flops and three operand multiplexers to each lane.
 
 The synthesis of the flow keeps the unit boundaries, and its netlist is the
 one that sign-off holds to the specification's cell limit. Its figures are
@@ -616,6 +621,8 @@ Run                                          Cells    Area with macros (mm2)    
 ORFS synthesis at M = 4, earlier run         53,438   1.54                      hierarchical report of that run
 ORFS synthesis at M = 4, run synth_m4        53,889   1.55                      synth_units.txt of run synth_m4 (859,759 um2 of standard cells)
 Final layout, run signoff_full4              67,485   1.82                      placed cells of that run (1,129,780 um2 of standard cells), fill excluded
+ORFS synthesis, release 2.0, run release_2p0 54,403   1.55                      sign-off's count of the synthesized netlist, on Liberty 0.1.4
+Final layout, release 2.0, run release_2p0   68,825   1.84                      placed cells of that run (1,148,818 um2 of standard cells), fill excluded
 ============================================ ======== ========================= ==========================================================================
 
 Keeping the unit boundaries costs area and saves time. In a scratch run

@@ -53,3 +53,4 @@ signoff_2p0a,2026-12-24,54e898f (clean clone; build/ empty),make signoff from a 
 libeco_2p0_trial,2026-12-24,b4b6b26 lib_eco.tcl on a copy of signoff_2p0a's ECO database,library ECO round 1,0.117,,0.032,,0,,"4 threads: the two SRAM input nets buffered at their drivers (2 sg13g2_buf_8, 4 nets rerouted), electrical 0 after extraction, no SRAM input above 0.57 ns, closed in one round; run from a copy of the script, after a first trial of the slew part alone had closed too and then stopped with a Tcl error because the script was edited while it ran"
 ci_trial_2p0,2026-12-24,7d90eee (clean clone),CI on a clean clone,,,,,,,".ci/run with an empty HOME: 10 of 10 passed in about 15 min; the trial of b4b6b26 before it failed the function sign-off, which started before the kit's Liberty copies existed"
 pins_1p1,2026-12-24,7d90eee scripts; e132358 built to the floorplan,pin comparison,,,,,,,"make pin-compare: 319 pins (392 shapes) of release_2p0's final database equal to release 1.1's in name, layer, edge and coordinates; outlines equal; pin-compare-bad rejects two planted faults and a missing database"
+release_2p0,2026-12-24,b4b6b26 (clean clone; build/ empty),make signoff from a clean checkout,0.0675,,0.0343,0,0,1148818,"108 min at 8 flow threads, exit 0: SIGNOFF PASS 0.1.4 and 0.1.3 (29 checks each; 0.1.3 setup +0.3287 hold +0.0700); library ECO buffered 2 SRAM input nets, worst SRAM input slew 0.5405 ns; notch, views SDC and views slack tests pass in both revisions; record-rows passed; hold buffers 3.78%; clk skew 0.683/0.296 ns"
