@@ -69,6 +69,17 @@ libeco_2p0_trial). release_2p0 repeated that: the worst SRAM input slew is
    VIEWS SLACK PASS: 12 sessions, setup >= 0.000 ns, hold >= 0.010 ns   (both revisions)
    record-rows: rows of aberration_corrector-0p1p4 aberration_corrector-0p1p3 in runs/signoff.csv
 
+and with the release bars (release_2p0_bars, 42 min side by side), where the
+record check compared 16 figures of each revision with the rows that
+release_2p0 wrote:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS aberration_corrector-0p1p4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 4 Before and after
 ==================
 

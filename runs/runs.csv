@@ -54,3 +54,4 @@ libeco_2p0_trial,2026-12-24,b4b6b26 lib_eco.tcl on a copy of signoff_2p0a's ECO 
 ci_trial_2p0,2026-12-24,7d90eee (clean clone),CI on a clean clone,,,,,,,".ci/run with an empty HOME: 10 of 10 passed in about 15 min; the trial of b4b6b26 before it failed the function sign-off, which started before the kit's Liberty copies existed"
 pins_1p1,2026-12-24,7d90eee scripts; e132358 built to the floorplan,pin comparison,,,,,,,"make pin-compare: 319 pins (392 shapes) of release_2p0's final database equal to release 1.1's in name, layer, edge and coordinates; outlines equal; pin-compare-bad rejects two planted faults and a missing database"
 release_2p0,2026-12-24,b4b6b26 (clean clone; build/ empty),make signoff from a clean checkout,0.0675,,0.0343,0,0,1148818,"108 min at 8 flow threads, exit 0: SIGNOFF PASS 0.1.4 and 0.1.3 (29 checks each; 0.1.3 setup +0.3287 hold +0.0700); library ECO buffered 2 SRAM input nets, worst SRAM input slew 0.5405 ns; notch, views SDC and views slack tests pass in both revisions; record-rows passed; hold buffers 3.78%; clk skew 0.683/0.296 ns"
+release_2p0_bars,2026-12-24,ccc57cb (second clone; build folder of release_2p0),whole sign-off runs with --release,0.0675,,0.0343,0,0,1148818,"signoff run -j 3 --release on each revision, side by side, 42 min: SIGNOFF PASS 0.1.4 and 0.1.3, 30 checks each; record 16 of 16 each"

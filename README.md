@@ -114,7 +114,8 @@ and `signoff run signoff/aberration_corrector.toml [-D revision=0p1p3]
 rows (run release_2p0_bars):
 
 ```
-BARS_LINES
+SIGNOFF PASS aberration_corrector-0p1p4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebuilt, levels, faults
 ```
 
 The worst setup path with 0.1.4 runs from `bank[5].store/read_data[10]` to
