@@ -383,53 +383,94 @@ proc parent_clock_net { iterm } {
 
 # A gated branch that lags its launching registers moves up its tree one
 # level at a time. One that leads them gets buffers on its clock pin.
+#
+# The launching registers of one gate can sit below other gates: in run
+# release_2p1, 369 of the 379 registers that launch into the reformer's
+# gated registers of the corner block belonged to its two clones. A single
+# pass judged that gate while its clones still lagged by 0.26 ns, found it
+# within the tolerance and left it, and the clones then moved up three
+# levels each, so that the gate's branch ended 0.28 ns behind the ungated
+# registers of its region (the latest pins of the block at slow). The pass
+# is therefore repeated over every gate until a pass changes none, at most
+# gate_clock_passes times. A later pass takes up only a branch that lies
+# more than gate_clock_recheck from its launching registers, wider than one
+# buffer step (0.13 to 0.15 ns at the tree's corner): a branch that the
+# first pass left between two steps would otherwise swap a level for a
+# buffer and back in every pass (lanes 1 to 3 in the first trial of the
+# repeated passes).
+set ::gate_clock_passes  4
+set ::gate_clock_recheck 0.15
+
+proc balance_gate_once { gate pass } {
+  set name      [$gate getName]
+  set gated     [gated_clock_pins $gate]
+  set launching [launching_clock_pins $gated]
+  if { ![llength $gated] || ![llength $launching] } {
+    utl::error FLW 942 "No gated or launching registers found for $name"
+  }
+
+  set before  [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
+  set offset  $before
+  set changes 0
+  if { $pass > 1 && abs($offset) <= $::gate_clock_recheck } {
+    return [list [llength $gated] [llength $launching] $before $offset $changes]
+  }
+  while { $offset > $::gate_clock_lag_max && $changes < 6 } {
+    set clock_pin [$gate findITerm CLK]
+    set parent [parent_clock_net $clock_pin]
+    if { $parent eq "NULL" } {
+      break
+    }
+    set previous [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    remove_unloaded_buffers $previous
+    estimate_parasitics -placement
+    set offset [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
+    incr changes
+  }
+  while { $offset < -$::gate_clock_lead_max && $changes < 6 } {
+    insert_buffer -buffer_cell $::gate_clock_buffer -load_pins [get_pins "$name/CLK"] \
+      -buffer_name "gate_clock_delay" -net_name "gate_clock_delay_net"
+    estimate_parasitics -placement
+    set offset [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
+    incr changes
+  }
+  return [list [llength $gated] [llength $launching] $before $offset $changes]
+}
+
 proc balance_gated_clocks { report_path } {
   set report [open $report_path w]
-  puts $report [format "%-44s %6s %9s %10s %10s %7s" Gate Gated Launching "Before ns" "After ns" Changes]
+  puts $report [format "%4s %-44s %6s %9s %10s %10s %7s" Pass Gate Gated Launching "Before ns" "After ns" Changes]
 
-  foreach gate [[ord::get_db_block] getInsts] {
-    if { ![string match sg13g2_*lgcp_* [[$gate getMaster] getName]] } {
-      continue
+  set gates [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+      lappend gates $inst
     }
-    set name      [$gate getName]
-    set gated     [gated_clock_pins $gate]
-    set launching [launching_clock_pins $gated]
-    if { ![llength $gated] || ![llength $launching] } {
-      close $report
-      utl::error FLW 942 "No gated or launching registers found for $name"
-    }
-
-    set before  [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
-    set offset  $before
-    set changes 0
-    while { $offset > $::gate_clock_lag_max && $changes < 6 } {
-      set clock_pin [$gate findITerm CLK]
-      set parent [parent_clock_net $clock_pin]
-      if { $parent eq "NULL" } {
-        break
+  }
+  set pass 0
+  set changed 1
+  while { $changed && $pass < $::gate_clock_passes } {
+    incr pass
+    set changed 0
+    foreach gate $gates {
+      lassign [balance_gate_once $gate $pass] gated launching before offset changes
+      puts $report [format "%4d %-44s %6d %9d %10.3f %10.3f %7d" $pass [$gate getName] $gated $launching \
+        $before $offset $changes]
+      utl::info FLW 943 [format "pass %d: %s branch %+.3f ns against %d launching registers, %d changes" \
+        $pass [$gate getName] $offset $launching $changes]
+      if { $changes > 0 } {
+        set changed 1
       }
-      set previous [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      remove_unloaded_buffers $previous
-      estimate_parasitics -placement
-      set offset [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
-      incr changes
     }
-    while { $offset < -$::gate_clock_lead_max && $changes < 6 } {
-      insert_buffer -buffer_cell $::gate_clock_buffer -load_pins [get_pins "$name/CLK"] \
-        -buffer_name "gate_clock_delay" -net_name "gate_clock_delay_net"
-      estimate_parasitics -placement
-      set offset [expr { [mean_arrival $gated] - [mean_arrival $launching] }]
-      incr changes
-    }
-
-    puts $report [format "%-44s %6d %9d %10.3f %10.3f %7d" $name [llength $gated] [llength $launching] \
-      $before $offset $changes]
-    utl::info FLW 943 [format "%s branch %+.3f ns against %d launching registers, %d changes" \
-      $name $offset [llength $launching] $changes]
   }
   close $report
+  if { $changed } {
+    utl::warn FLW 985 "Gate balance still changing after $pass passes"
+  } else {
+    utl::info FLW 986 "Gate balance settled after $pass passes"
+  }
 }
 
 # ----------------------------------------------------------------------------
