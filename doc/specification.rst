@@ -528,7 +528,13 @@ the latest region gets ``sg13g2_buf_8`` stages ahead of its driver, to within
 launch into it, found as the start points of its registers' data inputs, so
 the banks' read capture registers count for the lane MACs. A branch that lags
 by more than 0.05 ns moves its gate up the tree, and one that leads gets
-``sg13g2_buf_4`` on the gate's clock pin. Each SRAM clock pin is balanced
+``sg13g2_buf_4`` on the gate's clock pin. A branch's launching registers
+may sit below other gates (the reformer's gated registers of the corner block
+are launched mostly from its two clones), so the gates are balanced in
+passes until a pass changes none, at most four; a pass after the first takes
+up only a branch more than 0.15 ns from its launching registers, wider than
+one buffer step, so that a branch left between two steps is not moved back
+and forth. Each SRAM clock pin is balanced
 against the earliest of its 32 read capture registers: an SRAM that leads it
 by less than 0.05 ns moves up its tree, and one that leads it by more than
 0.10 ns gets ``sg13g2_buf_4`` on its clock pin, one at a time. One such step

@@ -598,3 +598,91 @@ hold buffers stays within 0.1 mW of 2.0.
 
 With Liberty 0.1.3 the groups are clock 20.54, sequential 34.58,
 combinational 10.53, macro 33.30 and leakage 0.02 mW.
+
+10 Attempt at the skew at slow
+==============================
+
+Diagnosis
+---------
+
+The arrivals of every ``clk`` sink at slow on the final database of run
+release_2p1, grouped by region and clock gate (an OpenSTA session with the
+slow Liberty and the library ECO's slow extraction; midpoint of early and
+late arrival, as in the clock report), are given below in ns.
+
+.. code-block:: text
+
+   Region  Branch                          Sinks   Min    Mean   Max
+   sw      ungated registers                2956   1.598  1.652  1.696
+   sw      reformer gate (original)          841   1.890  1.929  1.952
+   sw      lane 2 gate                       192   1.588  1.599  1.611
+   sw      SRAM (beamsum)                      1   1.509  1.509  1.509
+   nw      ungated registers                1135   1.623  1.684  1.726
+   nw      reformer clone                    269   1.631  1.687  1.724
+   nw      lane 0, 1, 3 gates            3 x 192   1.687  1.703  1.729
+   nw      SRAMs (banks 0 to 3)                4   1.499  1.532  1.612
+   se      ungated registers                 729   1.681  1.741  1.795
+   se      reformer clone                    260   1.740  1.774  1.794
+   se      lane 4, 5, 7 gates            3 x 192   1.715  1.751  1.792
+   se      lane 6 gate                       192   1.631  1.639  1.650
+   se      SRAMs (banks 4 to 7)                4   1.550  1.563  1.570
+
+Only one branch stands out: the 841 registers behind the reformer's
+original gate, 0.28 ns behind the ungated registers of their own region and
+0.16 ns above any other pin. The spread inside the branch is 0.06 ns. The
+same offset shows on the tree stage's database with the flow's estimate and
+at global route (gated mean 1.932 ns against 1.648 ns for the region's
+ungated registers), so it was built in by the tree step, not by routing.
+
+The gate balance had judged that branch at +0.038 ns against its 379
+launching registers and left it. Those registers, read again on the tree
+stage's database, are 173 registers of the reformer's west-leg clone, 196 of
+its south-leg clone and only 10 ungated registers. The single pass judged
+the gates in database order: the original before its clones, while both
+clones still lagged their own launching registers by 0.256 and 0.266 ns.
+The clones then moved up three levels each, which took the original's
+reference 0.22 ns earlier after it had been judged. Design review row R2
+had named the risk (moving a gate up changes the offsets of others, which
+are not measured again).
+
+Fix
+---
+
+Commit c8db946 repeats the gate balance over every gate until a pass
+changes none, at most four passes. A pass after the first takes up only a
+branch more than 0.15 ns from its launching registers: in the first trial
+below, lanes 1 to 3, which the first pass had left between two buffer steps
+(0.13 to 0.15 ns each), swapped a level for a buffer and back in every pass.
+
+Trials
+------
+
+Both trials ran the tree stage and global routing on release_2p1's
+placement (its ``3_place.odb`` and stamps copied into a folder of their own,
+4 threads), and were measured with global-route parasitics as in the
+diagnosis.
+
+* skew_2p1_att1 (the repeated passes without the 0.15 ns bound): the second
+  pass moved the original reformer gate up two levels (+0.25 to -0.048 ns
+  against its launching registers, ``clkbuf_1_0__f_clock_sw_net`` removed),
+  and lanes 1 to 3 swapped a level for a buffer in every pass until the
+  fourth. At slow 1.479 to 1.803 ns (skew 0.324 ns), at fast 0.648 to
+  0.806 ns (0.158 ns).
+* skew_2p1_att1b (c8db946): ``FLW-0986 Gate balance settled after 3
+  passes``; pass 2 moved only the original reformer gate (two levels,
+  -0.048 ns), pass 3 changed nothing. At slow 1.479 to 1.803 ns (skew
+  0.324 ns; reformer branch 1.624 to 1.688 ns, mean 1.671), at fast 0.648 to
+  0.806 ns (0.158 ns). The latest pin is now one of lane 4's gated registers
+  and the earliest bank 1's SRAM, which leads its capture registers by
+  design. Release_2p1 read 1.479 to 1.950 ns (0.471 ns) at the same stage.
+  The worst setup slack at global route, before the routed repair, was
+  -0.466 ns (release_2p1: -0.311 ns), on the same path from
+  ``bank[2].store/read_data[13]`` into lane 2's MAC 3, whose launch is
+  0.25 ns later than its capture and whose first net is an ``sg13g2_buf_1``
+  of the placement's repair driving 0.21 pF.
+
+Run release_2p1c
+----------------
+
+``make signoff`` in a clean clone of c8db946, build/ linked to an empty
+folder, 8 flow threads.

@@ -71,3 +71,6 @@ drc_extra_2p1,2026-12-24,make drc-extra at 5027d89 on release_2p1's GDS of the f
 ci_trial_2p1d,2026-12-25,d79e9b7 (clean clone; empty HOME),CI,,,,,,,".ci/run: passed in 1,383 s, beside the release bars and the extra DRC (later commits change documents and records only)"
 release_2p1_bars,2026-12-25,7aaabc4 (clone holding the recorded rows) on release_2p1's build folder,signoff --release with 0.1.4 and 0.1.3 (-j 3 each),+0.1852 (0.1.4) / +0.4682 (0.1.3),,+0.0337 / +0.0528,,0,1062770,"SIGNOFF PASS aberration_corrector-0p1p4 and -0p1p3: 30 passed each; not applicable: frozen, rebuilt, levels, faults; 4,202 s and 3,874 s beside the extra DRC and a CI trial"
 drc_extra_2p1b,2026-12-25,make drc-extra at 5828333 on release_2p1's final GDS (own --out),extra DRC,,,,,0,,"63 min beside the release bars: 0 markers in 9 report databases; M1.b 0 and NW.b1 0"
+skew_2p1_att1,2026-12-25,repeated gate balance without the 0.15 ns bound (c8db946's change before the bound) on release_2p1's placement (4 threads),tree and global route,-0.466 (global route),,,0,,,"Pass 2 moved the reformer's original gate up two levels (+0.25 to -0.048 ns against its launching registers); lanes 1 to 3 swapped a level for a buffer in every pass. clk at global route: slow 1.479-1.803 ns (skew 0.324), fast 0.648-0.806 ns (0.158); release_2p1 read 1.479-1.950 (0.471) at the same stage"
+skew_2p1_att1b,2026-12-25,c8db946 on release_2p1's placement (4 threads),tree and global route,-0.466 (global route),,-0.213 (global route),0,,,"FLW-0986 gate balance settled after 3 passes (pass 2 moved only the reformer's original gate, two levels). clk at global route: slow 1.479-1.803 ns (skew 0.324; reformer branch mean 1.671 against 1.929 on release_2p1's final database), fast 0.648-0.806 ns (0.158); latest pin in lane 4's gated branch, earliest bank 1's SRAM"
+release_2p1c_fallback,2026-12-25,6ed529b (clean clone; build/ empty),stopped by hand in the tree stage,,,,,,,"make signoff of the flow of release_2p1 as a fallback release candidate; stopped after 42 min once skew_2p1_att1 met the skew at global route, to give its cores to release_2p1c"
