@@ -161,10 +161,15 @@ R1   The SRAM lead window (0.10 ns) is narrower   fault    Balanced against the 
                                                             its earliest read capture register at slow
                                                             or fast; ``make clock-report-bad`` shows it
                                                             failing on bank 0 behind six buffers
-R2   Moving a gate up its tree changes siblings;  risk     No climb above a region driver; unloaded      measured (release_2p1: arrivals by unit in the clocking record, section 8)
+R2   Moving a gate up its tree changes siblings;  risk     No climb above a region driver; unloaded      met (release_2p1c: settled after 3 passes; reformer gated 1.627-1.781 ns, skew 0.295 ns)
      balanced offsets are not measured again                buffers removed (caaf8b4); every offset
                                                             measured again by the clock report's
-                                                            arrivals by unit on the final database
+                                                            arrivals by unit on the final database.
+                                                            Release_2p1 showed the case: the
+                                                            reformer's gate, judged before its clones
+                                                            moved, ended 0.28 ns late (skew 0.453 ns).
+                                                            The gate balance now repeats until no
+                                                            pass changes a gate (c8db946)
 R3   Any gate with registers across a region      risk     Rule stated in section 6.4; the tree step     met (release_2p1: only the reformer's gate spans regions, 841/269/260 registers, cloned for nw and se)
      edge is cloned, not only the reformer's                writes ``4_clock_gates.rpt`` with every
                                                             gate's registers by region and its clones

@@ -686,3 +686,32 @@ Run release_2p1c
 
 ``make signoff`` in a clean clone of c8db946, build/ linked to an empty
 folder, 8 flow threads.
+Every stage ran once, with no stop: synthesis to the end of the library ECO
+in 2 h 52 min beside the trials and a CI run, then the own checks, both
+sign-offs side by side, the views of both revisions and their tests. The
+stages' lines:
+
+.. code-block:: text
+
+   [INFO FLW-0977] clock_root legal at 1462.08 26.46 um
+   [INFO FLW-0971] clk region sw: 2959 sinks / nw: 1143 sinks / se: 738 sinks
+   [INFO FLW-0949] 40 clock buffers for drivers over the fanout limit of 8
+   [INFO FLW-0945] 12 leaf buffers for registers on branch buffers
+   [INFO FLW-0944] clock_sw registers at 1.741 ns mean, 1.542 before, 2 changes
+   [INFO FLW-0943] pass 2: reformer/sum_gate/gate branch -0.048 ns against 379 launching registers, 2 changes
+   [INFO FLW-0986] Gate balance settled after 3 passes
+   worst slack max 0.247 / min 0.034                          (after the tree)
+   [INFO FLW-0960] before: slew 30 ... after: slew 1          (global route)
+   worst slack max -0.466 / min -0.213                        (global route, before the routed repair)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0950] Routed: setup 0.242 ns, hold -0.196 ns, slew 9, capacitance 2, fanout 3
+   [INFO FLW-0950] Repaired: setup 0.469 ns, hold -0.052 ns, slew 6, capacitance 0, fanout 0
+   [INFO FLW-0961] round1_start slow setup 0.311 ns, hold -0.022 ns ... fast hold -0.016 ns
+   [INFO FLW-0968] 10 nets over a slew or capacitance limit buffered at their drivers
+   [INFO FLW-0961] round1 slow setup 0.298 ns ... fast hold 0.030 ns; fast_0p1p3 hold 0.050 ns
+   [INFO FLW-0968] 1 nets over a slew or capacitance limit buffered at their drivers
+   [INFO FLW-0966] Targets met, the ECO ends with 8_libeco_round2
+
+The routed database read +0.242 ns of setup before any ECO, against
+-0.012 ns in release_2p1 (the cause of the difference was not traced), and
+no stage stopped on DRT-0206.

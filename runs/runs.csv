@@ -74,3 +74,4 @@ drc_extra_2p1b,2026-12-25,make drc-extra at 5828333 on release_2p1's final GDS (
 skew_2p1_att1,2026-12-25,repeated gate balance without the 0.15 ns bound (c8db946's change before the bound) on release_2p1's placement (4 threads),tree and global route,-0.466 (global route),,,0,,,"Pass 2 moved the reformer's original gate up two levels (+0.25 to -0.048 ns against its launching registers); lanes 1 to 3 swapped a level for a buffer in every pass. clk at global route: slow 1.479-1.803 ns (skew 0.324), fast 0.648-0.806 ns (0.158); release_2p1 read 1.479-1.950 (0.471) at the same stage"
 skew_2p1_att1b,2026-12-25,c8db946 on release_2p1's placement (4 threads),tree and global route,-0.466 (global route),,-0.213 (global route),0,,,"FLW-0986 gate balance settled after 3 passes (pass 2 moved only the reformer's original gate, two levels). clk at global route: slow 1.479-1.803 ns (skew 0.324; reformer branch mean 1.671 against 1.929 on release_2p1's final database), fast 0.648-0.806 ns (0.158); latest pin in lane 4's gated branch, earliest bank 1's SRAM"
 release_2p1c_fallback,2026-12-25,6ed529b (clean clone; build/ empty),stopped by hand in the tree stage,,,,,,,"make signoff of the flow of release_2p1 as a fallback release candidate; stopped after 42 min once skew_2p1_att1 met the skew at global route, to give its cores to release_2p1c"
+ci_trial_2p1e,2026-12-25,c8db946 (clean clone; empty HOME),CI,,,,,,,".ci/run: 11 passed, 0 failed in 1,580 s, beside the tree and routing stages of release_2p1c"
