@@ -327,7 +327,7 @@ core scan budget, which is 40% of the period: 3.2 ns at 8.000 ns against
 
 The chip must balance its own clock tree against the block's insertion delay,
 from the clock pin to the registers' and SRAMs' clock pins. It is given in
-the following table for the 2.1 database (run release_2p1,
+the following table for release 2.1 (run release_2p1c,
 ``scripts/clock_report.tcl`` with each corner's scaled extraction and
 Liberty 0.1.4; with 0.1.3 every figure is within 3 ps of it). The figures
 cover every register and SRAM clock pin of ``clk`` (7,735 pins, 9 of them
@@ -336,17 +336,18 @@ SRAMs) and every register clock pin of ``pclk`` (140), in ns.
 ========== ====== ===== ===== ===== ===== ===============
 Clock      Corner Min   Mean  Max   Skew  SRAM clock pins
 ========== ====== ===== ===== ===== ===== ===============
-``clk``    slow   1.499 1.710 1.952 0.453 1.499 to 1.612
-``clk``    typ    0.956 1.094 1.253 0.296 0.956 to 1.029
-``clk``    fast   0.658 0.751 0.857 0.199 0.658 to 0.712
-``pclk``   slow   0.556 0.568 0.576 0.020
-``pclk``   typ    0.351 0.363 0.370 0.019
-``pclk``   fast   0.229 0.242 0.249 0.019
+``clk``    slow   1.496 1.689 1.791 0.295 1.496 to 1.610
+``clk``    typ    0.955 1.081 1.152 0.197 0.955 to 1.028
+``clk``    fast   0.661 0.741 0.799 0.139 0.661 to 0.711
+``pclk``   slow   0.558 0.568 0.576 0.017
+``pclk``   typ    0.356 0.363 0.370 0.014
+``pclk``   fast   0.236 0.242 0.249 0.013
 ========== ====== ===== ===== ===== ===== ===============
 
 Each SRAM clock pin leads the earliest of its read capture registers, by
-0.042 to 0.199 ns at slow and 0.011 to 0.070 ns at fast. The latest pin of
-``clk`` is a register behind the reformer's clock gate at every corner.
+0.027 to 0.196 ns at slow and 0.006 to 0.069 ns at fast. The latest pin of
+``clk`` is a register of lane 5 at slow and a register behind the
+reformer's south-leg clock gate at typ and fast.
 
 The SDC of each mode and corner (section 2.3) carries the insertion by
 ``-reference_pin``: each port budget is taken against the clock arrival at
@@ -354,7 +355,7 @@ the register clock pin nearest the mean of its clock at that corner, so a
 chip that reads the SDC of the corner that it times, with that corner's
 Liberty model or netlist and SPEF, times the block's ports from the arrival
 in this table. The timing models hold the same insertion in their arcs. The
-reference pins of the 2.1 database's views (run release_2p1, func and shift
+reference pins of release 2.1's views (run release_2p1c, func and shift
 alike) are given in the following table; those of release 2.0 are in
 section 2.3.
 
@@ -369,7 +370,7 @@ Revision Corner ``clk``                                               ``pclk``
 0.1.3    fast   ``lane[2].correlator/peak_right[12]$_DFFE_PN0P_/CLK`` ``registers/prdata[5]$_DFFE_PN0P_/CLK``
 ======== ====== ===================================================== ====================================================
 
-A chip that balances its clock pins to the mean arrivals (1.710 ns for
+A chip that balances its clock pins to the mean arrivals (1.689 ns for
 ``clk`` and 0.568 ns for ``pclk`` at slow) sees the block's port budgets as
 section 7 gives them.
 

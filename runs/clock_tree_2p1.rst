@@ -715,3 +715,106 @@ stages' lines:
 The routed database read +0.242 ns of setup before any ECO, against
 -0.012 ns in release_2p1 (the cause of the difference was not traced), and
 no stage stopped on DRT-0206.
+
+Figures of the final database (the library ECO's), Liberty 0.1.4 unless
+stated. The clock report of ``make signoff`` with each corner's scaled
+extraction:
+
+.. code-block:: text
+
+   Clock  Corner   Sinks  Macros   Tree  Min (ns)  Max (ns) Mean (ns) Skew (ns)
+   clk    slow      7735       9   1455     1.496     1.791     1.689     0.295
+   clk    fast      7735       9   1455     0.661     0.799     0.741     0.139
+   clk    typ       7735       9   1455     0.955     1.152     1.081     0.197
+   pclk   slow       140       0     37     0.558     0.576     0.568     0.017
+   pclk   fast       140       0     37     0.236     0.249     0.242     0.013
+   pclk   typ        140       0     37     0.356     0.370     0.363     0.014
+
+   clk    slow   earliest   1.496 ns bank[1].store/sram/memory/A_CLK
+   clk    slow   latest     1.791 ns lane[5].correlator/peak_value[1]$_DFFE_PN0P_/CLK
+   clk    fast   latest     0.799 ns reformer/bank_sample[5].previous_word[24]$_DFF_P_/CLK
+   clk nets: 1467, 1467 routed, wire 198996 um (Metal2 52121, Metal3 64611, Metal4 36808, Metal5 45456)
+   clock_report: passed
+
+With 0.1.3: slow 1.497 to 1.792 ns (0.296 ns), fast 0.661 to 0.800 ns
+(0.139 ns). Every SRAM clock pin leads the earliest of its read capture
+registers, by 0.027 (bank 3) to 0.196 ns at slow and 0.006 to 0.069 ns at
+fast. The reformer's 1,370 gated registers lie between 1.627 and 1.781 ns
+at slow (1.890 to 1.952 ns for the original gate's 841 in release_2p1).
+
+Tree of ``clk``: 1,455 buffers (457 ``sg13g2_buf_16``, 93 ``sg13g2_buf_8``,
+905 ``sg13g2_buf_4``) and 11 clock gates on 11 levels, 36,399 um2 (the clock
+report's table by level). Hold buffers: 745, 5,414.2 um2, 0.51% of the
+standard-cell area.
+
+Worst paths (sign-off reports, ``scripts/path_summary.py``):
+
+.. code-block:: text
+
+   0.1.4 func slow_1p08V_125C_setup
+   slack +0.295  group clk  bank[2].store/read_data[13]$_DFF_P_ -> lane[2].correlator/mac[3].unit/product[14]$_DFF_PN0_ (D)
+       clock at launch 1.806, at capture 1.517 ns; data 6.803 ns in 31 stages; largest place14244/X (sg13g2_buf_1) 1.106
+   0.1.3 func slow_1p08V_125C_setup
+   slack +0.469  group clk  bank[6].store/sram/memory -> bank[6].store/read_data[7]$_DFF_P_ (D)
+       clock at launch 1.622, at capture 1.663 ns; data 7.044 ns in 3 stages; largest bank[6].store/sram/memory/A_DOUT[7] (RM_IHPSG13_1P_512x32_c2_bm_bist) 6.784
+   0.1.4 func fast_1p32V_m40C_hold
+   slack +0.031  group clk  bank[0].store/write_data_stage[10]$_DFF_P_ -> bank[0].store/sram/memory (A_DIN[10])
+       clock at launch 0.696, at capture 0.711 ns; data 0.384 ns in 8 stages; largest bank[0].store/write_data_stage[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1) 0.138
+   0.1.3 func fast_1p32V_m40C_hold
+   slack +0.050  group clk  bank[0].store/write_data_stage[10]$_DFF_P_ -> bank[0].store/sram/memory (A_DIN[10])
+       clock at launch 0.712, at capture 0.703 ns; data 0.390 ns in 8 stages; largest bank[0].store/write_data_stage[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1) 0.141
+
+The worst setup path with 0.1.4 has its capture clock 0.289 ns before its
+launch clock (derated), within the 0.30 ns of G3. Hold in shift at fast is
+the same path and slack as in func, with both revisions.
+
+SRAM read budget (``scripts/sram_read_budget.tcl``, slow, 0.1.4):
+
+.. code-block:: text
+
+   SRAM                           Slack Access  Launch Capture   CRPR Unsh L Unsh C  Last shared cell (arrival)
+   bank[0].store/sram/memory     +0.738  6.780   1.595   1.601  0.094  0.771  0.871  clock_nw (0.824)
+   bank[1].store/sram/memory     +0.723  6.746   1.583   1.544  0.094  0.759  0.814  clock_nw (0.824)
+   bank[2].store/sram/memory     +0.520  6.742   1.597   1.582  0.094  0.773  0.852  clock_nw (0.824)
+   bank[3].store/sram/memory     +0.590  6.747   1.703   1.534  0.094  0.879  0.804  clock_nw (0.824)
+   bank[4].store/sram/memory     +0.696  6.777   1.645   1.611  0.098  0.772  0.837  clock_se (0.873)
+   bank[5].store/sram/memory     +0.707  6.762   1.654   1.606  0.098  0.781  0.832  clock_se (0.873)
+   bank[6].store/sram/memory     +0.450  6.785   1.633   1.640  0.098  0.760  0.866  clock_se (0.873)
+   bank[7].store/sram/memory     +0.677  6.806   1.652   1.632  0.098  0.780  0.857  clock_se (0.873)
+   beamsum/sram/memory           +1.423  5.446   1.616   1.574  0.087  0.859  0.904  clock_sw (0.757)
+
+With 0.1.3 the read slacks are +0.469 (bank 6) to +1.442 ns (beamsum).
+
+Power (sign-off power check, ``scripts/power_breakdown.py``): 99.93 mW with
+0.1.4 and 98.91 mW with 0.1.3, against the goal of 109.0 mW. By group with
+0.1.4, release 2.0 / release_2p1 / release_2p1c: clock 41.70 / 20.89 /
+20.86, sequential 34.82 / 34.63 / 34.63, combinational 11.50 / 11.14 /
+11.13, macro 33.31 / 33.30 / 33.30, leakage 0.02 / 0.02 / 0.02 mW. With
+0.1.3: clock 20.51, sequential 34.58, combinational 10.52, macro 33.30,
+leakage 0.02 mW. By unit, release 2.0 against release_2p1c: the clock tree
+41.64 to 20.80 mW, the hold buffers 0.44 to 0.05 mW (745 cells); every
+other unit is within 0.01 mW of release_2p1's (section 9).
+
+.. code-block:: text
+
+   Power by unit, 0p1p4 (mW)
+     Unit                                     Cells    SRAM   Flops   Gates   Logic   Total
+     clock tree                                1492    0.00    0.00    0.00   20.80   20.80
+     profile unit                              7944    0.00    5.54    0.00    0.06    5.59
+     bank 6                                     462    3.85    0.63    0.00    0.04    4.52
+     bank 2                                     423    3.87    0.63    0.00    0.01    4.51
+     bank 5                                     469    3.85    0.60    0.00    0.04    4.49
+     bank 3                                     428    3.88    0.59    0.00    0.02    4.48
+     bank 4                                     464    3.82    0.63    0.00    0.04    4.48
+     bank 7                                     464    3.81    0.60    0.00    0.04    4.45
+     bank 0                                     422    3.84    0.60    0.00    0.02    4.45
+     bank 1                                     435    3.84    0.59    0.00    0.03    4.45
+     lane 0                                    4240    0.00    2.23    0.01    1.29    3.52
+     lane 5                                    4236    0.00    2.18    0.01    1.33    3.51
+     lane 7                                    4214    0.00    2.19    0.01    1.31    3.51
+     lane 2                                    4234    0.00    2.16    0.01    1.32    3.49
+     lane 6                                    4216    0.00    2.16    0.01    1.26    3.42
+     lane 4                                    4218    0.00    2.15    0.01    1.27    3.42
+     lane 1                                    4234    0.00    2.15    0.01    1.25    3.41
+     lane 3                                    4218    0.00    2.17    0.01    1.24    3.41
+     beamsum store                              295    2.56    0.36    0.00    0.05    2.96
