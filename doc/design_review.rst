@@ -146,15 +146,15 @@ reformer's gate cloned per region, the balance steps) and the 1.92 um gap
 between paired banks were reviewed as an architecture change, from the
 specification and the change alone. The cases raised are given in the
 following table, with the fix and the run that covers each on the final
-database of run release_2p1 (``make signoff`` in a clean clone of e12362f,
-restarted from the library ECO at 5027d89 and at 5828333). Rows R13 to R18
-are faults that runs release_2p1a, release_2p1b and release_2p1 found, not
-the review.
+database of release 2.1, run release_2p1c (``make signoff`` in a clean clone
+of c8db946, with no stop). Rows R13 to R18 are faults that runs
+release_2p1a, release_2p1b and release_2p1 found, not the review; R2's case
+was seen in run release_2p1 and fixed in c8db946.
 
 ==== ============================================ ======== ============================================= ===========================
 No.  Failing case                                 Severity Fix or cover                                  Status
 ==== ============================================ ======== ============================================= ===========================
-R1   The SRAM lead window (0.10 ns) is narrower   fault    Balanced against the earliest capture         met (release_2p1: every SRAM ahead of its earliest capture register, 0.042-0.199 ns at slow, 0.011-0.070 ns at fast; ``make clock-report-bad`` fails on bank 0)
+R1   The SRAM lead window (0.10 ns) is narrower   fault    Balanced against the earliest capture         met (release_2p1c: every SRAM ahead of its earliest capture register, 0.027-0.196 ns at slow, 0.006-0.069 ns at fast; ``make clock-report-bad`` fails on bank 0)
      than one buffer step, so the lead loop can             register; a buffer that would leave less
      leave an SRAM after its capture registers              than 0.05 ns is taken out (c08d9b3). The
                                                             clock report fails any SRAM clocked after
@@ -170,46 +170,46 @@ R2   Moving a gate up its tree changes siblings;  risk     No climb above a regi
                                                             moved, ended 0.28 ns late (skew 0.453 ns).
                                                             The gate balance now repeats until no
                                                             pass changes a gate (c8db946)
-R3   Any gate with registers across a region      risk     Rule stated in section 6.4; the tree step     met (release_2p1: only the reformer's gate spans regions, 841/269/260 registers, cloned for nw and se)
+R3   Any gate with registers across a region      risk     Rule stated in section 6.4; the tree step     met (release_2p1c: only the reformer's gate spans regions, 841/269/260 registers, cloned for nw and se)
      edge is cloned, not only the reformer's                writes ``4_clock_gates.rpt`` with every
                                                             gate's registers by region and its clones
-R4   The west-leg trunk has five stages against   risk     Stage count in section 6.4; latest arrival    met (release_2p1: latest 1.952 ns at slow against 2.60 ns)
+R4   The west-leg trunk has five stages against   risk     Stage count in section 6.4; latest arrival    met (release_2p1c: latest 1.791 ns at slow against 2.60 ns)
      three, and region balance adds stages                  at slow on the final database
 R5   The slew rule uses the 10-90% factor where   remark   Restated with the Liberty's 20-80%            settled in text (section
      the Liberty thresholds are 20-80%                      thresholds (1.39 times the Elmore delay)      6.4)
-R6   The root sits 20 um above the core edge,     remark   Text says 20 um; stages and gates legalised   settled (run release_2p1:
-     not one row; stages are placed off the grid            by detailed placement before the tree         root legal at 1,458.72,
+R6   The root sits 20 um above the core edge,     remark   Text says 20 um; stages and gates legalised   settled (run release_2p1c:
+     not one row; stages are placed off the grid            by detailed placement before the tree         root legal at 1,462.08,
                                                                                                           26.46 um)
-R7   The last 1.92 um of the scan pin span lies   fault    Banks 6 and 7 keep 28.08 um on their west     met (release_2p1: floorplan check passed; ``make pin-compare`` passes, 319 pins equal)
+R7   The last 1.92 um of the scan pin span lies   fault    Banks 6 and 7 keep 28.08 um on their west     met (release_2p1c: floorplan check passed; ``make pin-compare`` passes, 319 pins equal)
      in bank 6's widened keep-out                           side, so the span ends at bank 6's keep-out
                                                             with no pin moved; section 7 updated
-R8   NW.b1 needs connectivity rules; the section  remark   Section 7 rewritten; ``make drc-extra``       met (drc_extra_2p1b on the final GDS: 0 markers in every deck, M1.b 0, NW.b1 0)
+R8   NW.b1 needs connectivity rules; the section  remark   Section 7 rewritten; ``make drc-extra``       met (drc_extra_2p1c on the final GDS: 0 markers in every deck, M1.b 0, NW.b1 0)
      7 sentences split the channel argument                 counts M1.b and NW.b1 in every deck, inside
                                                             macro cells too, and must find none
-R9   Inter-region paths carry derate on 1 to      risk     Hold at fast in func and shift after repair   met (release_2p1: hold at fast after repair +0.034 ns in func and shift with 0.1.4, +0.053 ns with 0.1.3)
+R9   Inter-region paths carry derate on 1 to      risk     Hold at fast in func and shift after repair   met (release_2p1c: hold at fast after repair +0.031 ns in func and shift with 0.1.4, +0.050 ns with 0.1.3)
      1.3 ns of unshared clock path
-R10  The SRAM read budget of section 5 is not     risk     ``scripts/sram_read_budget.tcl`` on the final met (release_2p1: shared point at the region driver, 0.76-0.88 ns unshared, worst read slack +0.448 ns; specification section 5)
+R10  The SRAM read budget of section 5 is not     risk     ``scripts/sram_read_budget.tcl`` on the final met (release_2p1c: shared point at the region driver, 0.76-0.90 ns unshared, worst read slack +0.450 ns; specification section 5)
      derived again for the new tree                         database: shared point, unshared path and
                                                             derate of each SRAM's read path
-R11  No insertion delay per clock and corner for  risk     Table in the integration notes from the       met (integration notes section 5.2, from release_2p1)
+R11  No insertion delay per clock and corner for  risk     Table in the integration notes from the       met (integration notes section 5.2, from release_2p1c)
      the chip                                               final database
 R12  The Metal4-Metal5 clock estimate holds only  risk     Every stage after the tree times on           settled by reading the
      in the tree stage                                      global-route or extracted parasitics, which   flow (section 6.4)
                                                             follow the routed layers; only the tree
                                                             stage estimates, with these values
-R13  Cloned and moved gates lengthen and load     fault    Placement's repair repeated after the         met (release_2p1: no gating check missed; the flops' scan enable paths, -2.05 ns after the routed ECO, closed by the library ECO's sizing)
+R13  Cloned and moved gates lengthen and load     fault    Placement's repair repeated after the         met (release_2p1c: no gating check missed; every setup check passes in both sign-offs)
      their enable nets (13 loads, 1.8 ns slew)              balance (3dfb2c6); scan_en to the gates'
                                                             SCE bounded at two periods in the flow's
                                                             constraints, as its paths into the pclk
                                                             chain (0df2cb9)
-R14  Nets named like their buffers lose their     fault    Nets end in ``_net`` (ffb033a)                met (release_2p1: no STA-1652 in any stage's log)
+R14  Nets named like their buffers lose their     fault    Nets end in ``_net`` (ffb033a)                met (release_2p1c: no STA-1652 in any stage's log)
      internal nodes in the SPEF reader
-R15  The tree builder's top buffer of a small     fault    Loads over 8 split into groups of 8           met (release_2p1: 40 split buffers; no fanout miss at global route)
+R15  The tree builder's top buffer of a small     fault    Loads over 8 split into groups of 8           met (release_2p1c: 40 split buffers; no fanout miss at global route)
      tree drives 32 loads                                   (0c6c9d2)
-R16  The library ECO's router stops on a trunk    fault    Every round routes the nets with a non-       met (release_2p1: both rounds routed with 0 violations)
+R16  The library ECO's router stops on a trunk    fault    Every round routes the nets with a non-       met (release_2p1c: both rounds routed with 0 violations)
      net that no change touched (DRT-0206)                 default rule again from their global route
                                                            (5027d89)
-R17  OpenSTA's violator list and count pass a     fault    The library ECO counts a driver as over from  met (release_2p1: 3 nets buffered; electrical passes in both sign-offs)
+R17  OpenSTA's violator list and count pass a     fault    The library ECO counts a driver as over from  met (release_2p1c: electrical passes in both sign-offs)
      load 0.5 fF over its limit that the sign-off          95% of its limit, read in fF at each corner
      fails                                                 (5828333)
 R18  The routed ECO times the nets that its       fault    Not changed; the library ECO's sizing closed  open

@@ -75,3 +75,5 @@ skew_2p1_att1,2026-12-25,repeated gate balance without the 0.15 ns bound (c8db94
 skew_2p1_att1b,2026-12-25,c8db946 on release_2p1's placement (4 threads),tree and global route,-0.466 (global route),,-0.213 (global route),0,,,"FLW-0986 gate balance settled after 3 passes (pass 2 moved only the reformer's original gate, two levels). clk at global route: slow 1.479-1.803 ns (skew 0.324; reformer branch mean 1.671 against 1.929 on release_2p1's final database), fast 0.648-0.806 ns (0.158); latest pin in lane 4's gated branch, earliest bank 1's SRAM"
 release_2p1c_fallback,2026-12-25,6ed529b (clean clone; build/ empty),stopped by hand in the tree stage,,,,,,,"make signoff of the flow of release_2p1 as a fallback release candidate; stopped after 42 min once skew_2p1_att1 met the skew at global route, to give its cores to release_2p1c"
 ci_trial_2p1e,2026-12-25,c8db946 (clean clone; empty HOME),CI,,,,,,,".ci/run: 11 passed, 0 failed in 1,580 s, beside the tree and routing stages of release_2p1c"
+drc_extra_2p1c,2026-12-25,make drc-extra at ac01298 (flow inputs of c8db946) on release_2p1c's final GDS (own --out),extra DRC,,,,,0,,"81 min beside the sign-offs and views: 0 markers in 9 report databases (back, front, wells, extra0 to extra5); M1.b 0 and NW.b1 0"
+release_2p1c,2026-12-25,c8db946 (clean clone; build/ empty),make signoff: both sign-offs SIGNOFF PASS,+0.2950 (0.1.4) / +0.4692 (0.1.3),0,+0.0310 (0.1.4) / +0.0500 (0.1.3),0,0,1062039,"Every stage once, no stop; exit 0 after 4 h 27 min (2 h 52 min to the end of the library ECO) beside trials, CI, extra DRC and release bars. clk skew 0.295 ns slow (target 0.35), 0.139 ns fast (0.20), latest 1.791 ns (2.60); power 99.93 / 98.91 mW (goal 109.0); tree 1,455 buffers and 11 gates on 11 levels, 198,996 um; hold buffers 745 (0.51%); views of both revisions and their three tests pass; 319 pins equal to release 1.1; clock report fails on both bad inputs"

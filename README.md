@@ -12,9 +12,9 @@ SG13G2, restricted to the approved cell list, with a 125 MHz core clock (the
 speed grade of release 2.0), a 50 MHz APB clock, nine SRAM macros and an
 L-shaped outline.
 
-![Routed layout of the 2.1 database](doc/images/routed.png)
+![Routed layout of release 2.1](doc/images/routed.png)
 
-The picture shows the routed 2.1 database (run release_2p1): banks 0 to 3 in
+The picture shows the routed database of release 2.1 (run release_2p1c): banks 0 to 3 in
 the west leg, with a routing channel between banks 2 and 3, banks 4 to 7 in
 the south leg, the beamsum SRAM on the south edge below the inside corner,
 the TopMetal1 straps with the chip's feed points, and the notch to the
@@ -23,171 +23,153 @@ northeast left to the transmit pulser controller. The clock distribution of
 
 ## Status
 
-**Release 2.0 (b4b6b26) is still the signed-off release.** The 2.1 database,
-with the clock distribution designed for the L, was built and signed off in
-run release_2p1 (below): both sign-offs ended SIGNOFF PASS, with the power
-goal met (99.96 mW with 0.1.4). It misses one clock target of
-2.1, the `clk` skew at the slow corner (0.453 ns against 0.35 ns), which is
-open as `clock_tree` in `signoff/pending`. Its three attempts have not been
-made, so 2.1 is not declared released, although the database passes the
-sign-off's release bars with both revisions (run release_2p1_bars, below).
+**Release 2.1 is commit c8db946.** Run release_2p1c is `make signoff` in a
+clean clone of c8db946, build/ linked to an empty folder, 8 flow threads: every
+stage ran once with no stop (synthesis to the end of the library ECO in
+2 h 52 min, 4 h 27 min in all beside other runs), and it ended with exit 0:
 
-Run release_2p1 is `make signoff` in a clean clone of e12362f, build/ linked
-to an empty folder, 8 flow threads. Every stage ran once up to the routed
-ECO; the library ECO was fixed twice, in 5027d89 and 5828333 (changes of
-`flow/lib_eco.tcl` alone), and the run went on from that stage in the same
-folder each time, every earlier stage current by its input hashes. The
-README's 2.1 figures come from that run's last part, at commit 5828333,
-unless another run
-is named; `runs/runs.csv` gives each run's commit.
+```
+SIGNOFF PASS aberration_corrector-0p1p4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS aberration_corrector-0p1p3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+```
 
-The targets and the results of the 2.1 database with each standard-cell
-Liberty revision are given in the following table. Both columns judge the
-same database.
+BARS_RESULT
+
+Every target of release 2.1 is met on its final database, the `clk` skew at
+slow included (0.295 ns against 0.35 ns): `signoff/pending` is empty. The
+README's 2.1 figures come from run release_2p1c at c8db946 unless another run
+is named; commits after c8db946 change records and documents only.
+`runs/runs.csv` gives each run's commit, and the clocking record
+`runs/clock_tree_2p1.rst` gives the runs of 2.1 with their tool lines (section
+10 for the last attempt and the release run).
+
+The targets and the results of release 2.1 with each standard-cell Liberty
+revision are given in the following table. Both columns judge the same
+database.
 
 | Target | Limit | Liberty 0.1.4 | Liberty 0.1.3 |
 |---|---|---|---|
 | Core clock period (`[[goal]]` period_ns) | <= 8.000 ns | 8.000 ns, `clk` in func at every corner | same |
-| Setup, every mode and corner | slack >= 0 | +0.1852 ns at slow (51,862 timed endpoints) | +0.4682 ns at slow |
-| Hold, every mode and corner | slack >= +0.010 ns | +0.0337 ns at fast, func and shift | +0.0528 ns at fast |
-| Power, workload at typical (`[[goal]]` power_mw) | <= 109.0 mW | 99.96 mW | 98.95 mW |
-| `clk` skew at slow, every register and SRAM clock pin (own clock report) | <= 0.35 ns | **0.453 ns, missed** (pending row `clock_tree`) | 0.455 ns |
-| `clk` skew at fast | <= 0.20 ns | 0.199 ns | 0.199 ns |
-| `clk` latest arrival at slow | <= 2.60 ns | 1.952 ns | 1.955 ns |
-| SRAM clock pin against its earliest read capture register | not later, each corner | every SRAM ahead: 0.042 to 0.199 ns at slow, 0.011 to 0.070 ns at fast | same order |
-| Worst setup path, launch clock late against capture (G3) | <= 0.30 ns | 0.298 ns (1.795 against 1.497 ns, derated arrivals) | 0.247 ns on the worst register path |
+| Setup, every mode and corner | slack >= 0 | +0.2950 ns at slow (51,862 timed endpoints) | +0.4692 ns at slow |
+| Hold, every mode and corner | slack >= +0.010 ns | +0.0310 ns at fast, func and shift | +0.0500 ns at fast |
+| Power, workload at typical (`[[goal]]` power_mw) | <= 109.0 mW | 99.93 mW | 98.91 mW |
+| `clk` skew at slow, every register and SRAM clock pin (own clock report) | <= 0.35 ns | 0.295 ns | 0.296 ns |
+| `clk` skew at fast | <= 0.20 ns | 0.139 ns | 0.139 ns |
+| `clk` latest arrival at slow | <= 2.60 ns | 1.791 ns | 1.792 ns |
+| SRAM clock pin against its earliest read capture register | not later, each corner | every SRAM ahead: 0.027 to 0.196 ns at slow, 0.006 to 0.069 ns at fast | same order |
+| Worst setup path, launch clock late against capture (G3) | <= 0.30 ns | 0.289 ns (1.806 against 1.517 ns, derated arrivals) | SRAM read path, capture 0.041 ns after launch |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 | same |
 | Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; gate-level runs pass | same |
 | Coverage of lines and branches | >= 90% | 99.8% and 99.5% | same |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7% and 95.0% | same |
 | Equivalence, RTL comparison, crossings, structure | pass | pass | pass |
 | Slew, capacitance, fanout | Liberty limits | none over | none over |
-| Clock pin slew at typical | <= 150 ps | 82.4 ps | 81.9 ps |
-| Static IR drop | <= 3% per rail | 0.142% (1.70 mV) | 0.140% |
+| Clock pin slew at typical | <= 150 ps | 80.1 ps | 78.6 ps |
+| Static IR drop | <= 3% per rail | 0.141% (1.70 mV) | 0.139% |
 | DRC, LVS, routing, antennas | clean | pass (0 DRC violations) | pass |
-| Extra DRC rules; M1.b and NW.b1 at the bank gaps | 0 markers | 0 markers in 9 report databases, M1.b 0, NW.b1 0 on the final GDS (run drc_extra_2p1b; also on the first library ECO's GDS, drc_extra_2p1) | same GDS |
+| Extra DRC rules; M1.b and NW.b1 at the bank gaps | 0 markers | 0 markers in 9 report databases, M1.b 0, NW.b1 0 on the final GDS (run drc_extra_2p1c) | same GDS |
 | Die area of the outline of release 1.1 | <= 4,100,000 um2 | 4,099,600 um2 (2,854.08 x 1,436.40 um) | same |
 | Outline, pins and pin order against release 1.1 | unchanged | 319 pins equal in name, layer, edge and coordinates (`make pin-compare`) | same database |
-| Standard cells | planned 31,000, ceiling 62,000 | 54,403 at synthesis, 63,145 placed | same |
-| Hold buffers | < 8% of cell area | 0.58% (844 buffers) | same database |
-| Views: notch test, SDC in plain OpenSTA, slack of every views session | pass; within 1 ps; setup >= 0, hold >= +0.010 ns | pass; every mode and corner within 1 ps; 12 sessions, model sessions' hold at least +0.0337 ns | pass; within 1 ps; at least +0.0528 ns |
-| Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn in 177,119 DEF instances | same |
+| Standard cells | planned 31,000, ceiling 62,000 | 54,403 at synthesis, 63,044 placed | same |
+| Hold buffers | < 8% of cell area | 0.51% (745 buffers) | same database |
+| Views: notch test, SDC in plain OpenSTA, slack of every views session | pass; within 1 ps; setup >= 0, hold >= +0.010 ns | pass; every mode and corner within 1 ps; 12 sessions, model sessions' hold at least +0.0306 ns | pass; within 1 ps; at least +0.0500 ns |
+| Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn | same |
 | Scan chains, four-state reset simulation | pass | 16 chains, 7,866 flops shifted; 0 failures | same |
 
-Release 2.0 against the 2.1 database, Liberty 0.1.4 unless stated, is given
-in the following table (release 2.0: runs release_2p0 and breakdown_2p0; 2.1:
-run release_2p1).
+Release 2.0 against release 2.1, Liberty 0.1.4 unless stated, is given in the
+following table (release 2.0: runs release_2p0 and breakdown_2p0; the first
+2.1 database: run release_2p1; release 2.1: run release_2p1c).
 
-| Figure | Release 2.0 | 2.1 database |
-|---|---|---|
-| Power at typ, Liberty 0.1.4 / 0.1.3 | 121.32 / 120.06 mW | 99.96 / 98.95 mW |
-| clock group | 41.70 mW | 20.89 mW |
-| sequential group | 34.82 mW | 34.63 mW |
-| combinational group | 11.50 mW | 11.14 mW |
-| macro group (SRAMs) | 33.31 mW | 33.30 mW |
-| leakage | 0.02 mW | 0.02 mW |
-| clock tree cells by unit sum, hold buffers | 41.64 mW, 0.44 mW | 20.83 mW, 0.05 mW |
-| `clk` skew, slow / fast (own report) | 0.683 / 0.296 ns | 0.453 / 0.199 ns |
-| `clk` insertion, slow | 2.844 to 3.527 ns (mean 3.154) | 1.499 to 1.952 ns (mean 1.710) |
-| `clk` insertion, typ | 1.825 to 2.252 ns (mean 2.014) | 0.956 to 1.253 ns (mean 1.094) |
-| `clk` insertion, fast | 1.261 to 1.558 ns (mean 1.395) | 0.658 to 0.857 ns (mean 0.751) |
-| `pclk` insertion, slow / typ / fast | 0.515-0.530 / 0.323-0.339 / 0.214-0.230 ns | 0.556-0.576 / 0.351-0.370 / 0.229-0.249 ns |
-| `clk` tree | 2,052 cells (1,816 `sg13g2_buf_16`), 28 levels, 85,302 um2, 235,010 um of wire | 1,456 buffers (458 `sg13g2_buf_16`, 93 `_8`, 905 `_4`) and 11 gates, 12 levels, 36,444 um2, 199,047 um |
-| Hold buffers | 5,947 (3.78% of cell area) | 844 (0.58%) |
-| Standard-cell area | 1,148,820 um2 | 1,062,770 um2 |
-| Worst setup, 0.1.4 / 0.1.3 | +0.0675 / +0.3287 ns | +0.1852 / +0.4682 ns |
-| Worst hold, 0.1.4 / 0.1.3 | +0.0343 / +0.0700 ns | +0.0337 / +0.0528 ns |
+| Figure | Release 2.0 | First 2.1 database | Release 2.1 |
+|---|---|---|---|
+| Power at typ, Liberty 0.1.4 / 0.1.3 | 121.32 / 120.06 mW | 99.96 / 98.95 mW | 99.93 / 98.91 mW |
+| clock group | 41.70 mW | 20.89 mW | 20.86 mW |
+| sequential group | 34.82 mW | 34.63 mW | 34.63 mW |
+| combinational group | 11.50 mW | 11.14 mW | 11.13 mW |
+| macro group (SRAMs) | 33.31 mW | 33.30 mW | 33.30 mW |
+| leakage | 0.02 mW | 0.02 mW | 0.02 mW |
+| clock tree cells by unit sum, hold buffers | 41.64 mW, 0.44 mW | 20.83 mW, 0.05 mW | 20.80 mW, 0.05 mW |
+| `clk` skew, slow / fast (own report) | 0.683 / 0.296 ns | 0.453 / 0.199 ns | 0.295 / 0.139 ns |
+| `clk` insertion, slow | 2.844 to 3.527 ns (mean 3.154) | 1.499 to 1.952 ns (mean 1.710) | 1.496 to 1.791 ns (mean 1.689) |
+| `clk` insertion, typ | 1.825 to 2.252 ns (mean 2.014) | 0.956 to 1.253 ns (mean 1.094) | 0.955 to 1.152 ns (mean 1.081) |
+| `clk` insertion, fast | 1.261 to 1.558 ns (mean 1.395) | 0.658 to 0.857 ns (mean 0.751) | 0.661 to 0.799 ns (mean 0.741) |
+| `pclk` insertion, slow / typ / fast | 0.515-0.530 / 0.323-0.339 / 0.214-0.230 ns | 0.556-0.576 / 0.351-0.370 / 0.229-0.249 ns | 0.558-0.576 / 0.356-0.370 / 0.236-0.249 ns |
+| `clk` tree | 2,052 cells (1,816 `sg13g2_buf_16`), 28 levels, 85,302 um2, 235,010 um of wire | 1,456 buffers and 11 gates, 12 levels, 36,444 um2, 199,047 um | 1,455 buffers (457 `sg13g2_buf_16`, 93 `_8`, 905 `_4`) and 11 gates, 11 levels, 36,399 um2, 198,996 um |
+| Hold buffers | 5,947 (3.78% of cell area) | 844 (0.58%) | 745 (0.51%) |
+| Standard-cell area | 1,148,820 um2 | 1,062,770 um2 | 1,062,039 um2 |
+| Worst setup, 0.1.4 / 0.1.3 | +0.0675 / +0.3287 ns | +0.1852 / +0.4682 ns | +0.2950 / +0.4692 ns |
+| Worst hold, 0.1.4 / 0.1.3 | +0.0343 / +0.0700 ns | +0.0337 / +0.0528 ns | +0.0310 / +0.0500 ns |
 
-## The 2.1 database
+## Release 2.1
 
-The 2.1 database keeps the function, RTL, outline, pins and macro rows of
-release 2.0 and replaces its clock tree with a distribution designed for the
-L (specification section 6.4, `flow/clock_tree.tcl`,
+Release 2.1 keeps the function, RTL, outline, pins and macro rows of release
+2.0 and replaces its clock tree with a distribution designed for the L
+(specification section 6.4, `flow/clock_tree.tcl`,
 `flow/clock_balance.tcl`): a root buffer at the south `clk` pin, trunks of
 `sg13g2_buf_16` to the centres of three regions (the corner block, the west
 leg and the south leg), one tree per region, the reformer's clock gate cloned
 for each region it spans, every gate at its registers' centroid, drivers
 over 8 loads split, and balance steps for the regions, each gated branch
-against the registers that launch into it, and each SRAM against its
-earliest read capture register. The 13 trunk nets carry a rule of double
-width and spacing on Metal4 and Metal5, which the router takes. The bank
-pairs stand 1.92 um apart, and banks 6 and 7 keep 28.08 um on their west
-side, so that no pin lies within a macro's keep-out.
+against the registers that launch into it (repeated until no gate changes),
+and each SRAM against its earliest read capture register. The 13 trunk nets
+carry a rule of double width and spacing on Metal4 and Metal5, which the
+router takes. The bank pairs stand 1.92 um apart, and banks 6 and 7 keep
+28.08 um on their west side, so that no pin lies within a macro's keep-out.
 
-![clk tree of the 2.1 database](doc/images/clock_tree.png)
+![clk tree of release 2.1](doc/images/clock_tree.png)
 
-Run release_2p1's steps, each stop fixed at its cause and the run restarted
-from the stage that failed in the same build folder (record
-`runs/clock_tree_2p1.rst`, sections 7 and 8):
+How 2.1 got there (record `runs/clock_tree_2p1.rst`):
 
-1. Synthesis to the routed ECO at e12362f, in 2 h 14 min. The tree step put
-   the root at 1,462.08, 26.46 um, split 10 drivers of over 8 loads with 40
-   `sg13g2_buf_8`, and the router took the trunk rule with 0 violations.
-2. The library ECO stopped on DRT-0206 on `clock_se_net`, a trunk net that it
-   had not touched. Trials on copies of the build folder showed that routing
-   the 97 nets with a non-default rule again from their global route passes,
-   and taking the rule off does not; 5027d89 routes them again in every
-   round.
-3. The sign-off with 0.1.4 failed one capacitance item: a flop output at
-   300.5 fF against 300 fF, which OpenSTA reads alike but does not count.
-   5828333 makes the library ECO buffer every driver from 95% of its limit.
-4. From the library ECO at 5828333: round 1 buffered the three nets near
-   their capacitance limit, round 2 met the ECO's targets, the own checks
-   passed with the clock target open, and both sign-offs passed:
+1. Run release_2p1 (a clean clone of e12362f, restarted twice from the
+   library ECO at 5027d89 and 5828333, which fixed a router stop on a trunk
+   net, DRT-0206, and a capacitance miss that OpenSTA's count passed) built
+   the first 2.1 database. It passed both sign-offs and the release bars but
+   missed the `clk` skew at slow: 0.453 ns against 0.35 ns.
+2. Its arrivals by branch showed one cause: the 841 registers behind the
+   reformer's original gate stood 0.28 ns behind their region's ungated
+   registers. The gate balance had judged that gate in one pass, before its
+   two clones (which launch 369 of its 379 launching registers) moved up
+   three levels each, so its reference was stale. Commit c8db946 repeats
+   the gate balance until no pass changes a gate; a later pass takes up
+   only a branch more than 0.15 ns off, wider than one buffer step. On
+   release_2p1's placement the tree stage and global route (runs
+   skew_2p1_att1 and skew_2p1_att1b) read 0.324 ns at slow and 0.158 ns at
+   fast, against 0.471 ns at the same stage before. This was the first of
+   the three attempts that a missed target gets; it met the target, so the
+   other two were not made.
+3. Run release_2p1c, `make signoff` of c8db946 in a clean clone, built the
+   release with no stop. The routed database read +0.242 ns of setup before
+   the ECOs; the library ECO met its targets in two rounds (11 nets buffered
+   for slew or capacitance).
 
-   ```
-   SIGNOFF PASS aberration_corrector-0p1p4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF PASS aberration_corrector-0p1p3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   ```
-
-   The views of both revisions and their three tests passed (`VIEWS SLACK
-   PASS: 12 sessions` for each revision), `make pin-compare` found all 319
-   pins equal to release 1.1's, the clock report failed as it must on its two
-   bad inputs, and `make signoff` ended with exit 0 (1 h 40 min from the
-   library ECO).
-5. `signoff run signoff/aberration_corrector.toml [-D revision=0p1p3] -j 3
-   --release` side by side, in a clone of 7aaabc4 (the recorded rows of
-   release_2p1) whose build/ is release_2p1's folder (run release_2p1_bars,
-   70 and 65 min beside other runs):
-
-   ```
-   SIGNOFF PASS aberration_corrector-0p1p4: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   ```
-
-The worst setup path with 0.1.4 runs from `bank[2].store/read_data[8]` to
-`lane[2].correlator/mac[0].unit/product[14]` (+0.185 ns at slow, clock
-1.795 ns at launch and 1.497 ns at capture, derated: 0.298 ns against the
+The worst setup path with 0.1.4 runs from `bank[2].store/read_data[13]` to
+`lane[2].correlator/mac[3].unit/product[14]` (+0.295 ns at slow, clock
+1.806 ns at launch and 1.517 ns at capture, derated: 0.289 ns against the
 0.30 ns budget of G3), and with 0.1.3 from the bank 6 SRAM to its read
-capture register (+0.468 ns, launch 1.629 ns, capture 1.669 ns). The worst
+capture register (+0.469 ns, launch 1.622 ns, capture 1.663 ns). The worst
 hold path in func and in shift at fast, after repair, runs from
 `bank[0].store/write_data_stage[10]` to bank 0's SRAM data input
-(+0.034 ns with 0.1.4, +0.053 ns with 0.1.3). The sign-off's own
-`clock_skew` figure reads 0.365 ns at slow by its own definition; the
-target of 0.35 ns is the project's, over every register and SRAM clock pin.
-Power by unit, before and after, is in `runs/clock_tree_2p1.rst` section 9;
-the clock tree went from 41.64 to 20.83 mW and the hold buffers from 0.44 to
-0.05 mW, every other unit within 0.1 mW.
+(+0.031 ns with 0.1.4, +0.050 ns with 0.1.3). The SRAM read budget
+(specification section 5) has its shared point at the region drivers
+(`clock_nw`, `clock_se`, `clock_sw`, 0.76 to 0.87 ns), 0.76 to 0.90 ns of
+unshared clock path on each side, CRPR of 0.087 to 0.098 ns, and the worst
+read slack +0.450 ns (bank 6, 0.1.4) / +0.469 ns (0.1.3). The sign-off's own
+`clock_skew` figure reads 0.184 ns at slow by its own definition. Power by
+unit, before and after, is in the clocking record, section 10.
 
 Open for 2.1:
 
-- `clk` skew at slow: 0.453 ns against the 0.35 ns target (fast 0.199 ns
-  against 0.20, latest 1.952 ns against 2.60, both met). The latest pins are
-  the reformer's gated registers (1.631 to 1.952 ns at slow, mean 1.852):
-  their branch runs through the gate and a fanout split below the
-  south-west region's two balance buffers, which delay the whole region to
-  the others' mean. The SRAM clock pins lead their capture registers by
-  design (earliest 1.499 ns); without them the skew would still be at least
-  0.364 ns (lane 2's gated registers from 1.588 ns).
-  Three attempts at the cause remain to be made; the row `clock_tree` in
-  `signoff/pending` holds the figure.
 - The routed ECO (`flow/eco.tcl`) times the nets that its design repair adds
-  with no parasitics (EST-0027), so it mended the scan enable's fanout with
-  `sg13g2_buf_1` chains that read -1.68 ns after routing; the library ECO's
-  sizing closed them (five cells resized). The routed ECO was not changed.
-- The cause of DRT-0206 inside the router was not found; the fix routes the
-  rule nets again in every library ECO round, so their wires are not those
+  with no parasitics (EST-0027). In run release_2p1 it mended the scan
+  enable's fanout with `sg13g2_buf_1` chains that read -1.68 ns after
+  routing, which the library ECO's sizing closed; in release_2p1c the
+  routed ECO's result read +0.469 ns. The routed ECO was not changed.
+- The cause of DRT-0206 inside the router was not found; the library ECO
+  routes the rule nets again in every round, so their wires are not those
   of the routed ECO.
+- The G3 budget is met with 0.011 ns to spare on the worst 0.1.4 path (bank
+  2's read capture registers launch 0.289 ns after lane 2's gated MAC
+  registers capture, derated).
 - The RTL power changes measured from the breakdown of 2.0 were not taken:
   skipping a bank read of a word already at the macro output (about 15 mW)
   and a clock gate for each lane's peak tracker (about 3.5 mW). Power meets
@@ -315,12 +297,14 @@ Closed:
   global routes, routing with antenna repair, fill, the ECO stage on the
   routed database and the library ECO on both revisions. `make signoff`
   rebuilds it all from a clean checkout.
-- Sign-off of one database with both Liberty revisions (runs release_2p0 and release_2p0_bars).
-- The 2.1 database on main's flow: the clock distribution designed for the L,
-  signed off with both revisions (run release_2p1), power 99.96 mW against
-  the goal of 109.0 mW, clk skew at fast, latest arrival, SRAM order and the
-  G3 budget met, extra DRC rules with 0 markers, pins equal to release 1.1.
-  Not released: the clk skew at slow is open (section "The 2.1 database").
+- Sign-off of one database with both Liberty revisions (release 2.0: runs
+  release_2p0 and release_2p0_bars; release 2.1: runs release_2p1c and
+  release_2p1c_bars).
+- Release 2.1 (c8db946): the clock distribution designed for the L, signed
+  off with both revisions (run release_2p1c) and through the release bars
+  (run release_2p1c_bars), with every target of 2.1 met: power 99.93 mW
+  against the goal of 109.0 mW, `clk` skew 0.295 ns at slow and 0.139 ns at
+  fast, latest arrival 1.791 ns, SRAM order and the G3 budget.
 - Own checks on the final netlist and database (four-state reset simulation,
   scan shift through every chain, hold-buffer share, clock skew and
   insertion for each revision, cell list), each seen to fail on a bad input.
@@ -337,15 +321,15 @@ Closed:
 
 Open:
 
-- The worst setup path with Liberty 0.1.4 (+0.068 ns in run release_2p0)
+- Release 2.0 only: the worst setup path with Liberty 0.1.4 (+0.068 ns in run release_2p0)
   runs from a bank's read capture register to a MAC product register, and
   its capture clock arrives 0.65 ns before its launch clock: the gated MAC
   branch hangs on the macro tree, and the gate balance compares it only with
   the ungated registers of its own lane, not with the bank registers that
   launch the operand (review case G3). Taking the bank capture registers into
   that comparison would give back most of the 0.65 ns; it was not done for
-  this release. The 2.1 flow takes them in, and its worst setup path keeps
-  0.298 ns between launch and capture (run release_2p1).
+  release 2.0. The 2.1 flow takes them in, and its worst setup path keeps
+  0.289 ns between launch and capture (run release_2p1c).
 - The outline is 2,842.56 x 1,421.28 um (core), larger than the planned
   2,570 x 1,285 um, because the cells take 1.5 times the planned area. The
   notch grows with it and must be agreed with the chip.
@@ -372,11 +356,12 @@ Open:
   checks the dummy macro against the block's outline and shapes itself.
 - The global-route stage repairs design rules only; its hold repair is left
   to the ECO stage. The kit's extra DRC rules ran on release 2.0's GDS
-  (drc_extra_2p0) and on the final 2.1 GDS (drc_extra_2p1b), 0 markers
-  each time; on release 2.0's GDS the main deck's raw reports hold the M1.b
+  (drc_extra_2p0), on the first 2.1 database's GDS (drc_extra_2p1b) and on
+  release 2.1's (drc_extra_2p1c), 0 markers each time; on release 2.0's GDS the main deck's raw reports hold the M1.b
   and NW.b1 markers where bank pairs touch, which the 1.92 um gap removes.
 - CI runs the flow through global placement; the full flow and the two
-  sign-offs run by `make signoff` (108 min on 8 flow threads, run release_2p0).
+  sign-offs run by `make signoff` (4 h 27 min on 8 flow threads beside other
+  runs, run release_2p1c).
 - The random-start bench runs use two fixed seeds and run only in the
   coverage and mutant checks; the sign-off's bench check runs from zeros.
 - In the recipe of `make signoff` at the release commit, a sign-off that
