@@ -359,16 +359,16 @@ reference pins of release 2.1's views (run release_2p1c, func and shift
 alike) are given in the following table; those of release 2.0 are in
 section 2.3.
 
-======== ====== ===================================================== ====================================================
-Revision Corner ``clk``                                               ``pclk``
-======== ====== ===================================================== ====================================================
-0.1.4    slow   ``bank[0].store/read_data[25]$_DFF_P_/CLK``           ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.4    typ    ``bank[2].store/read_data[1]$_DFF_P_/CLK``            ``registers/register_gain[1]$_DFFE_PN0P_/CLK``
-0.1.4    fast   ``lane[4].correlator/walk_count[2]$_DFFE_PN0P_/CLK``  ``registers/prdata[20]$_DFFE_PN0P_/CLK``
-0.1.3    slow   ``bank[2].store/read_data[13]$_DFF_P_/CLK``           ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.3    typ    ``bank[5].store/gather_data[11]$_DFF_PN0_/CLK``       ``registers/register_gain[1]$_DFFE_PN0P_/CLK``
-0.1.3    fast   ``lane[2].correlator/peak_right[12]$_DFFE_PN0P_/CLK`` ``registers/prdata[5]$_DFFE_PN0P_/CLK``
-======== ====== ===================================================== ====================================================
+======== ====== =========================================================== ====================================================
+Revision Corner ``clk``                                                     ``pclk``
+======== ====== =========================================================== ====================================================
+0.1.4    slow   ``lane[1].correlator/index[4]$_DFFE_PN0P_/CLK``             ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
+0.1.4    typ    ``profile/entry[309]$_DFFE_PN0P_/CLK``                      ``registers/prdata[31]$_DFFE_PN0P_/CLK``
+0.1.4    fast   ``lane[4].correlator/base[1]$_DFFE_PN0P_/CLK``              ``registers/prdata[1]$_DFFE_PN0P_/CLK``
+0.1.3    slow   ``lane[1].correlator/half_memory$_DFF_PN0_/CLK``            ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
+0.1.3    typ    ``reformer/holding[201]$_DFF_P_/CLK``                       ``registers/prdata[31]$_DFFE_PN0P_/CLK``
+0.1.3    fast   ``lane[4].correlator/mac[1].unit/product[0]$_DFF_PN0_/CLK`` ``registers/prdata[1]$_DFFE_PN0P_/CLK``
+======== ====== =========================================================== ====================================================
 
 A chip that balances its clock pins to the mean arrivals (1.689 ns for
 ``clk`` and 0.568 ns for ``pclk`` at slow) sees the block's port budgets as
