@@ -33,7 +33,22 @@ SIGNOFF PASS aberration_corrector-0p1p4: 29 passed; not applicable: frozen, rebu
 SIGNOFF PASS aberration_corrector-0p1p3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 ```
 
-BARS_RESULT
+The views of both revisions and their three tests passed (`VIEWS SLACK
+PASS: 12 sessions` for each revision), `make pin-compare` found all 319 pins
+equal to release 1.1's, and the clock report failed as it must on its two
+bad inputs. `signoff run signoff/aberration_corrector.toml [-D
+revision=0p1p3] -j 3 --release --out build/release_REVISION` side by side, in
+a clone of 8a542ff (the recorded rows of release_2p1c) whose build/ is
+release_2p1c's folder (run release_2p1c_bars, 74 and 79 min beside a CI
+run), gave the release verdicts:
+
+```
+SIGNOFF PASS aberration_corrector-0p1p4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+```
+
+Release 2.1 is rebuilt by `make signoff` in a clean clone of c8db946 with
+build/ linked to an empty folder; main's flow inputs are equal to c8db946's.
 
 Every target of release 2.1 is met on its final database, the `clk` skew at
 slow included (0.295 ns against 0.35 ns): `signoff/pending` is empty. The
