@@ -26,7 +26,7 @@ table.
 =============== ===== ======= ====== ====================================================
 Port            Dir   Width   Clock  Function
 =============== ===== ======= ====== ====================================================
-``clk``         in    1              Core clock, 115 MHz
+``clk``         in    1              Core clock, 115 MHz or 125 MHz
 ``rst_n``       in    1              Core reset, active low, asynchronous
 ``pclk``        in    1              APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``     in    1              APB reset, active low, asynchronous
@@ -51,6 +51,10 @@ Port            Dir   Width   Clock  Function
 ``scan_in``     in    16      both   Scan chain inputs (chain 15 on ``pclk``)
 ``scan_out``    out   16      both   Scan chain outputs
 =============== ===== ======= ====== ====================================================
+
+``clk`` and ``pclk`` run continuously while the block is in use. The
+crossings are specified for ``clk`` at 115 MHz to 125 MHz with ``pclk`` at
+50 MHz only.
 
 In functional operation ``scan_en`` and ``scan_mode`` are held low and
 ``scan_in`` is ignored. In the RTL the scan outputs are driven low and the
@@ -111,7 +115,8 @@ Beat         Contents
 
 The profile entry :math:`p_c` is the delay correction that the block applies
 to channel c, positive for added delay (section 5.1). A channel that arrives
-two samples late reports -2.0 (-512). The beamsum is the one formed with the
+two samples later than the others reports 512 (2.0 samples) less than they
+do. The beamsum is the one formed with the
 reported profile.
 
 4 Registers
@@ -127,7 +132,7 @@ following table. Bits not listed read as zero and ignore writes.
 Address  Name         Type  Reset      Fields
 ======== ============ ===== ========== ==================================================
 0x000    GAIN         RW    0x00000100 [8:0] loop gain in units of 1/256
-0x004    THRESHOLD    RW    0x00000020 [15:0] convergence threshold in units of 1/256 sample
+0x004    THRESHOLD    RW    0x00000020 [15:0] convergence threshold, unsigned, in units of 1/256 sample
 0x008    ITER_LIMIT   RW    0x00000004 [2:0] iteration limit
 0x00C    STATUS       RO    0x00000000 [2:0] ITERATIONS, [3] CONVERGED,
                                        [15:8] SEGMENTS, [23:16] FRAME_ERRORS
@@ -140,9 +145,10 @@ and ITER_LIMIT stores ``min(pwdata[2:0], 4)``. THRESHOLD stores
 ``pwdata[15:0]``. Reads return the stored value.
 
 ITERATIONS is the number of iterations run on the last processed segment
-(0 to 4), and CONVERGED is set when the update of the last iteration run
-passed the threshold test, also where that iteration reached the limit. SEGMENTS counts processed segments modulo 256. A
-segment counts as processed when its final reform has finished, which is
+(0 to 4). CONVERGED is set only when the update of the last iteration run
+passed the threshold test, also where that iteration was the last that the
+limit allowed, and is clear for an iteration limit of 0. SEGMENTS counts
+processed segments modulo 256. A segment counts as processed when its final reform has finished, which is
 before its result packet starts. FRAME_ERRORS counts framing errors modulo
 256. CYCLES is the longest iteration of the last processed segment, from the
 start of its reform to the end of its profile update, and is zero for a
@@ -177,8 +183,9 @@ segment uses the copy that the core holds when the segment's first reform
 starts, and keeps it until its packet is complete. A write therefore affects
 the next segment whose first reform starts at least 20 ``pclk`` cycles after
 the write completes. STATUS and CYCLES show a processed segment at most
-20 ``pclk`` cycles after its final reform finishes. The processing times are
-given in section 6.
+20 ``pclk`` cycles after its final reform finishes. FRAME_ERRORS shows a
+framing error at most 20 ``pclk`` cycles after the beat that caused it. The
+processing times are given in section 6.
 
 5 Processing
 ============
@@ -286,10 +293,19 @@ The input stream accepts a segment whenever the segment store is free. The
 store is free from the end of the previous segment's final reform, so the
 next segment can load while the previous packet is sent. The next segment's
 first reform waits until the previous packet's last beat has been accepted.
-While a segment is processed, ``in_ready`` is low.
+A segment's first reform starts, and takes the core's copy of the
+configuration, at the second ``clk`` edge after the later of the edge that
+accepts its last beat and the edge that accepts the previous packet's last
+beat. While a segment is processed, ``in_ready`` is low.
 
 With four lag MACs per lane, one iteration takes at most 10,500 ``clk``
-cycles from the start of its reform to the end of its profile update.
+cycles from the start of its reform to the end of its profile update. The
+latency from the last input beat to the first result beat is given in the
+specification (Aberration corrector: design specification, section 4).
+
+With ``out_ready`` held high, beat 79 is accepted at the 498th ``clk`` edge
+after the edge that releases the store, which is one edge before
+``in_ready`` rises.
 
 6.2 Backpressure
 ----------------
@@ -330,7 +346,8 @@ it captured. After the release the core sends its status again, so STATUS and
 CYCLES show the core's values within 20 ``pclk`` cycles. An APB transfer in
 progress when the reset is asserted is abandoned and ``pready`` is low during
 the reset. The APB logic leaves reset at the second ``pclk`` edge after
-``presetn`` rises. A transfer is never lost or hung across the release. One whose setup phase is
+``presetn`` rises. A setup phase sampled at that edge counts as in progress
+at the release. A transfer is never lost or hung across the release. One whose setup phase is
 sampled after the internal release has no wait state. One that is already in
 progress at the release completes with at most three wait states, because the
 slave answers the first access phase that it sees with no response loaded
@@ -341,7 +358,12 @@ slave answers the first access phase that it sees with no response loaded
 
 When both resets are asserted the block returns to its reset state. They may
 be asserted and released in any order and at any time relative to each other
-and to transfers between the clocks.
+and to transfers between the clocks. When the resets overlap, the 20 ``pclk``
+cycles of sections 7.1 and 7.2 count from the later release.
+
+At power-up both resets must be asserted. Until ``presetn`` has been released
+once, the APB registers and the configuration that a segment uses are
+undefined.
 
 7.4 Scan mode
 -------------

@@ -251,8 +251,8 @@ segment one cycle after the final reform ends and start a status transfer
 The result output reads the profile through the read port of the profile
 unit, four entries a beat, and the beamsum SRAM, two words a beat. A beat is
 assembled in full before it moves to the output register, and the reads of
-the next beat start only then. A packet of 80 beats therefore takes 498
-cycles with ``out_ready`` held high. ``out_valid``, ``out_data`` and
+the next beat start only then. The interface document gives the packet's
+length in cycles (section 6.1). ``out_valid``, ``out_data`` and
 ``out_last`` come from the output register and hold until the beat is
 accepted.
 
@@ -289,9 +289,11 @@ per access would take about 1,024 cycles and exceed the limit. M = 3 misses
 the limit and is not used. The workload run of the testbench reads the figure
 from the CYCLES register and prints ``FIGURE iteration_cycles 10236``.
 
-From the last input beat to the first result beat a segment takes
-10,236 x N + 616 to 620 cycles at M = 4, with N iterations (21,090 cycles for
-N = 2 in the workload run).
+From the later of its last input beat and the acceptance of the previous
+packet's last beat, a segment takes C x N + 616 to 620 cycles to its first
+result beat, with N iterations, where C is the measured iteration of the
+cycle table for the value of MACS_PER_LANE (10,236 at 4, 7,190 at 6). The
+workload run at M = 4 takes 21,090 cycles for N = 2.
 
 5 Memories
 ==========
@@ -427,7 +429,8 @@ repeated as that answer, and ``in_ready`` stays low until the core holds a
 copy taken after its own reset. Because ``in_ready`` is a register, it rises
 one edge after that capture, at the fourth ``clk`` edge after the transfer
 started. These counts hold for the
-clock ratio of the func mode and the minimum reset lengths of section 6.2.
+clock range of the interface document (section 2) and the minimum reset
+lengths of section 6.2.
 
 The recovery times measured in the RTL runs reset_core, reset_apb and
 reset_both at the 115 MHz period of releases 1.0 and 1.1 are given in the
