@@ -24,7 +24,7 @@ corrector: design specification).
 
 The views handed to the chip are listed in the following table. All except
 the cell-list files are written from the final routed database of release
-2.0, that of the library ECO, which closes the block at 125 MHz on both
+2.1, that of the library ECO, which closes the block at 125 MHz on both
 revisions of the SG13G2 standard-cell Liberty (section 2.5).
 
 =============== ==================================================================================
@@ -139,28 +139,25 @@ committed SDC takes each port budget against the mean clock arrival at the
 block's registers (section 7). Each written SDC ties it, by
 ``-reference_pin``, to the register clock pin nearest that mean at its own
 corner, as the sign-off does when it times that corner. The pins are given in
-the following table (run release_2p0).
+the following table (run release_2p1c, func and shift alike).
 
-======== ====== ========================================================= ===================================================
-Revision Corner ``clk``                                                   ``pclk``
-======== ====== ========================================================= ===================================================
-0.1.4    slow   ``lane[7].correlator/half_memory$_DFF_PN0_/CLK``          ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
-0.1.4    typ    ``lane[6].correlator/mac[2].unit/sum[14]$_DFF_PN0_/CLK``  ``registers/register_threshold[6]$_DFFE_PN0P_/CLK``
-0.1.4    fast   ``profile/difference[4]$_DFFE_PN0P_/CLK``                 ``registers/pready$_DFF_PN0_/CLK``
-0.1.3    slow   ``reformer/bank_sample[1].current_word[1]$_DFF_P_/CLK``   ``crossing/apb_cycles[13]$_DFFE_PN0P_/CLK``
-0.1.3    typ    ``profile/entry[74]$_DFFE_PN0P_/CLK``                     ``registers/register_threshold[6]$_DFFE_PN0P_/CLK``
-0.1.3    fast   ``reformer/bank_sample[2].previous_word[25]$_DFF_P_/CLK`` ``registers/pready$_DFF_PN0_/CLK``
-======== ====== ========================================================= ===================================================
+======== ====== =========================================================== ====================================================
+Revision Corner ``clk``                                                     ``pclk``
+======== ====== =========================================================== ====================================================
+0.1.4    slow   ``lane[1].correlator/index[4]$_DFFE_PN0P_/CLK``             ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
+0.1.4    typ    ``profile/entry[309]$_DFFE_PN0P_/CLK``                      ``registers/prdata[31]$_DFFE_PN0P_/CLK``
+0.1.4    fast   ``lane[4].correlator/base[1]$_DFFE_PN0P_/CLK``              ``registers/prdata[1]$_DFFE_PN0P_/CLK``
+0.1.3    slow   ``lane[1].correlator/half_memory$_DFF_PN0_/CLK``            ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
+0.1.3    typ    ``reformer/holding[201]$_DFF_P_/CLK``                       ``registers/prdata[31]$_DFFE_PN0P_/CLK``
+0.1.3    fast   ``lane[4].correlator/mac[1].unit/product[0]$_DFF_PN0_/CLK`` ``registers/prdata[1]$_DFFE_PN0P_/CLK``
+======== ====== =========================================================== ====================================================
 
 The chip should read the SDC of each corner with that corner's Liberty and
-SPEF. One SDC for all corners does not reproduce the block's budgets: no
-register lies near the mean arrival of ``clk`` at all three corners (the best
-over all three lay 17 ps from it at slow in release 1.1), and with the typ
-SDC of Liberty 0.1.4 the fast corner read 0.0257 ns less setup slack on a
-port path than the sign-off (run signoff_1p1, before the SDC was split by
-corner). The hand-off
-SDC therefore needs no procedure of the sign-off tool. ``constraints/*.sdc`` remain the constraints of the block's own
-flow and sign-off.
+SPEF. One SDC for all corners does not reproduce the block's budgets, because
+the register clock pin nearest the mean arrival of each clock differs by
+corner, as the table shows. Since every budget is tied to a fixed pin, the
+hand-off SDC needs no procedure of the sign-off tool. ``constraints/*.sdc``
+remain the constraints of the block's own flow and sign-off.
 
 ``make views-sdc-test`` reads each hand-off SDC in plain OpenSTA (``sta``)
 with the final netlist and each corner's SPEF and Liberty, standard cells and
@@ -226,11 +223,11 @@ Revision Mode   Corner Setup   Hold    Setup,   Hold,
 2.5 Liberty revision
 --------------------
 
-Release 2.0 is implemented on revision 0.1.4 of the SG13G2 standard-cell
+Release 2.1 is implemented on revision 0.1.4 of the SG13G2 standard-cell
 Liberty, the kit's, from synthesis on, and its database is signed off with
 0.1.4 and with 0.1.3, the copy that the flow's platform holds (run
-release_2p0): setup +0.0675 ns and hold +0.0343 ns with 0.1.4, setup
-+0.3287 ns and hold +0.0700 ns with 0.1.3. The chip may time the block with
+release_2p1c): setup +0.2950 ns and hold +0.0310 ns with 0.1.4, setup
++0.4692 ns and hold +0.0500 ns with 0.1.3. The chip may time the block with
 the revision that its own flow uses, taking the Liberty models and SDC files
 of the matching folder: ``lib_0p1p4/`` with 0.1.4 and ``lib_0p1p3/`` with
 0.1.3. The other files are the same in both folders. Each folder's models
@@ -355,20 +352,7 @@ the register clock pin nearest the mean of its clock at that corner, so a
 chip that reads the SDC of the corner that it times, with that corner's
 Liberty model or netlist and SPEF, times the block's ports from the arrival
 in this table. The timing models hold the same insertion in their arcs. The
-reference pins of release 2.1's views (run release_2p1c, func and shift
-alike) are given in the following table; those of release 2.0 are in
-section 2.3.
-
-======== ====== =========================================================== ====================================================
-Revision Corner ``clk``                                                     ``pclk``
-======== ====== =========================================================== ====================================================
-0.1.4    slow   ``lane[1].correlator/index[4]$_DFFE_PN0P_/CLK``             ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.4    typ    ``profile/entry[309]$_DFFE_PN0P_/CLK``                      ``registers/prdata[31]$_DFFE_PN0P_/CLK``
-0.1.4    fast   ``lane[4].correlator/base[1]$_DFFE_PN0P_/CLK``              ``registers/prdata[1]$_DFFE_PN0P_/CLK``
-0.1.3    slow   ``lane[1].correlator/half_memory$_DFF_PN0_/CLK``            ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.3    typ    ``reformer/holding[201]$_DFF_P_/CLK``                       ``registers/prdata[31]$_DFFE_PN0P_/CLK``
-0.1.3    fast   ``lane[4].correlator/mac[1].unit/product[0]$_DFF_PN0_/CLK`` ``registers/prdata[1]$_DFFE_PN0P_/CLK``
-======== ====== =========================================================== ====================================================
+reference pins are given in section 2.3.
 
 A chip that balances its clock pins to the mean arrivals (1.689 ns for
 ``clk`` and 0.568 ns for ``pclk`` at slow) sees the block's port budgets as
@@ -463,26 +447,17 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-Release 2.0, the 125 MHz speed grade, is the signed-off release: implemented
-on the kit's standard-cell Liberty 0.1.4 from synthesis and signed off on one
-database with revision 0.1.4 and with revision 0.1.3 (run release_2p0, from
-a clean checkout of the release commit b4b6b26). Its views are those that
-``make signoff`` writes in a clean clone of b4b6b26, and the slack and
-reference-pin tables of section 2 are theirs. With Liberty 0.1.4 and each
-corner's scaled SPEF, the clock insertion delay of ``clk`` at the registers
-of release 2.0 is 2.844 to 3.527 ns at the slow corner and 1.261 to 1.558 ns
-at the fast corner, with the SRAM clock pins at 2.885 to 3.136 ns and 1.287
-to 1.373 ns. The worst hold slack inside the block is +0.0343 ns at the fast
-corner with 0.1.4 and +0.0700 ns with 0.1.3, and the timing models' own
-sessions read at least +0.0385 ns.
-
-The 2.1 database (run release_2p1) keeps the outline, notch, pins, ports,
-clocks, modes and port budgets of release 2.0 and replaces the clock tree.
-Both sign-offs passed on it, but one clock target of 2.1 is still open (the
-``clk`` skew at slow, 0.453 ns against 0.35 ns), so it is not released.
-Its insertion delay (section 5.2) is about 1.4 ns lower at slow than that of
-release 2.0, so a chip that has balanced its tree to release 2.0 must balance
-it again for 2.1. Its worst hold slack inside the block is +0.0337 ns at
-fast with 0.1.4 and +0.0528 ns with 0.1.3, so the chip should keep its own
-clock skew at the block's pins small. The project README gives the figures
-and the open items.
+Release 2.1, the 125 MHz speed grade at commit c8db946, is the signed-off
+release: implemented on the kit's standard-cell Liberty 0.1.4 from synthesis
+and signed off on one database with revision 0.1.4 and with revision 0.1.3,
+with every target of the specification met (run release_2p1c, ``make
+signoff`` in a clean clone of c8db946, and run release_2p1c_bars, the release
+bars of both revisions). Its views are those that ``make signoff`` writes in
+a clean clone of c8db946, and the tables of sections 2 and 5.2 are theirs.
+The ``clk`` skew at the registers and SRAMs is 0.295 ns at the slow corner
+and 0.139 ns at the fast corner, and the insertion delay is given in section
+5.2. The worst hold slack inside the block is +0.0310 ns at the fast corner
+with 0.1.4 and +0.0500 ns with 0.1.3, and the timing models' own sessions
+read at least @MODELHOLD4@ ns and @MODELHOLD3@ ns, so the chip should keep its own clock
+skew at the block's pins small. The project README gives the figures and the
+open items.

@@ -300,8 +300,8 @@ beat. While a segment is processed, ``in_ready`` is low.
 
 With four lag MACs per lane, one iteration takes at most 10,500 ``clk``
 cycles from the start of its reform to the end of its profile update. The
-latency from the last input beat to the first result beat is given in the
-specification (Aberration corrector: design specification, section 4).
+latency of a segment to its first result beat is given in the specification
+(Aberration corrector: design specification, section 4).
 
 With ``out_ready`` held high, beat 79 is accepted at the 498th ``clk`` edge
 after the edge that releases the store, which is one edge before
