@@ -303,9 +303,9 @@ cycles from the start of its reform to the end of its profile update. The
 latency of a segment to its first result beat is given in the specification
 (Aberration corrector: design specification, section 4).
 
-With ``out_ready`` held high, beat 79 is accepted at the 498th ``clk`` edge
-after the edge that releases the store, which is one edge before
-``in_ready`` rises.
+The store is released at the ``clk`` edge before the one at which
+``in_ready`` rises. With ``out_ready`` held high, beat 79 of the packet is
+accepted at the 498th ``clk`` edge after the release.
 
 6.2 Backpressure
 ----------------
