@@ -116,7 +116,7 @@ as extracted. The slow and fast files keep the resistance and scale every
 ground and coupling capacitance by 1.12 and 0.88, as the ECO stage reads the
 routed parasitics and as the sign-off times its corners. The wire
 capacitance of the sign-off's extraction of the same database at these
-corners is 520.74, 464.95 and 409.15 pF (run release_2p0).
+corners is 491.73, 439.04 and 386.36 pF (run release_2p1d).
 
 Each timing model is written by ``write_timing_model`` in a session that
 holds only its corner's Liberty and SPEF, because with several corners loaded
@@ -174,31 +174,31 @@ a missing SPEF are rejected.
 The timing sessions of the views read the constraints as the sign-off reads
 them. Their worst slack, over every endpoint and over the paths from register
 to register (SRAMs included), is given in the following table for each
-revision, in ns (run release_2p0). Over every endpoint they equal the
+revision, in ns (run release_2p1d). Over every endpoint they equal the
 sign-off's figures of the same database and revision to the digits shown,
 and the SDC test read the same figures in plain OpenSTA.
 
 ======== ===== ====== ======== =============== ======== ==============
 Revision Mode  Corner Setup    Setup, internal Hold     Hold, internal
 ======== ===== ====== ======== =============== ======== ==============
-0.1.4    func  slow   +0.0675  +0.0675         +0.1935  +0.1935
-0.1.4    func  typ    +1.9464  +3.0032         +0.1111  +0.1111
-0.1.4    func  fast   +2.6016  +4.6882         +0.0343  +0.0343
-0.1.4    shift slow   +6.7138  +6.7138         +0.1935  +0.1935
-0.1.4    shift typ    +7.2390  +7.2390         +0.1110  +0.1110
-0.1.4    shift fast   +7.5196  +7.5196         +0.0343  +0.0343
-0.1.3    func  slow   +0.3287  +0.3287         +0.2669  +0.2669
-0.1.3    func  typ    +2.0624  +3.2352         +0.1500  +0.1500
-0.1.3    func  fast   +2.6868  +4.8726         +0.0700  +0.0700
-0.1.3    shift slow   +6.7235  +6.7235         +0.2669  +0.2669
-0.1.3    shift typ    +7.2421  +7.2421         +0.1500  +0.1500
-0.1.3    shift fast   +7.5222  +7.5222         +0.0700  +0.0700
+0.1.4    func  slow   +0.2950  +0.2950         +0.0823  +0.0823
+0.1.4    func  typ    +2.1214  +3.2082         +0.0517  +0.0517
+0.1.4    func  fast   +2.7200  +4.8229         +0.0310  +0.0310
+0.1.4    shift slow   +6.8259  +6.8259         +0.0823  +0.0823
+0.1.4    shift typ    +7.2848  +7.2848         +0.0517  +0.0517
+0.1.4    shift fast   +7.5465  +7.5465         +0.0310  +0.0310
+0.1.3    func  slow   +0.4692  +0.4692         +0.1214  +0.1214
+0.1.3    func  typ    +2.2386  +3.4042         +0.0818  +0.0818
+0.1.3    func  fast   +2.8042  +4.9732         +0.0500  +0.0500
+0.1.3    shift slow   +6.8313  +6.8313         +0.1214  +0.1214
+0.1.3    shift typ    +7.2884  +7.2884         +0.0818  +0.0818
+0.1.3    shift fast   +7.5494  +7.5494         +0.0500  +0.0500
 ======== ===== ====== ======== =============== ======== ==============
 
 The model sessions leave the port drivers out, so the clock enters with an
 ideal edge and their figures differ from the block's. Their worst slack over
 every endpoint and from register to register is given in the following
-table, in ns (run release_2p0). ``make views-slack-test`` holds every
+table, in ns (run release_2p1d). ``make views-slack-test`` holds every
 session of both tables to setup >= 0 and hold >= +0.010 ns, and the library
 ECO closes hold in the same view, without port drivers.
 
@@ -206,18 +206,18 @@ ECO closes hold in the same view, without port drivers.
 Revision Mode   Corner Setup   Hold    Setup,   Hold,
                                        internal internal
 ======== ====== ====== ======= ======= ======== ========
-0.1.4    func   slow   +0.1186 +0.2369 +0.119   +0.237
-0.1.4    func   typ    +2.0190 +0.1114 +3.034   +0.111
-0.1.4    func   fast   +2.6439 +0.0385 +4.705   +0.038
-0.1.4    shift  slow   +6.7138 +0.2369 +6.714   +0.237
-0.1.4    shift  typ    +7.2390 +0.1114 +7.239   +0.111
-0.1.4    shift  fast   +7.5196 +0.0385 +7.520   +0.038
-0.1.3    func   slow   +0.3402 +0.2790 +0.340   +0.279
-0.1.3    func   typ    +2.1268 +0.1500 +3.262   +0.150
-0.1.3    func   fast   +2.7254 +0.0700 +4.886   +0.070
-0.1.3    shift  slow   +6.7235 +0.2790 +6.723   +0.279
-0.1.3    shift  typ    +7.2421 +0.1500 +7.242   +0.150
-0.1.3    shift  fast   +7.5222 +0.0700 +7.522   +0.070
+0.1.4    func   slow   +0.2950 +0.0823 +0.295   +0.082
+0.1.4    func   typ    +2.1841 +0.0517 +3.208   +0.052
+0.1.4    func   fast   +2.7539 +0.0306 +4.823   +0.031
+0.1.4    shift  slow   +6.8259 +0.0823 +6.826   +0.082
+0.1.4    shift  typ    +7.2848 +0.0517 +7.285   +0.052
+0.1.4    shift  fast   +7.5465 +0.0306 +7.546   +0.031
+0.1.3    func   slow   +0.4692 +0.1214 +0.469   +0.121
+0.1.3    func   typ    +2.2979 +0.0818 +3.404   +0.082
+0.1.3    func   fast   +2.8398 +0.0500 +4.973   +0.050
+0.1.3    shift  slow   +6.8313 +0.1214 +6.831   +0.121
+0.1.3    shift  typ    +7.2884 +0.0818 +7.288   +0.082
+0.1.3    shift  fast   +7.5494 +0.0500 +7.549   +0.050
 ======== ====== ====== ======= ======= ======== ========
 
 2.5 Liberty revision
@@ -450,14 +450,18 @@ combinational path runs from an input to an output.
 Release 2.1, the 125 MHz speed grade at commit c8db946, is the signed-off
 release: implemented on the kit's standard-cell Liberty 0.1.4 from synthesis
 and signed off on one database with revision 0.1.4 and with revision 0.1.3,
-with every target of the specification met (run release_2p1c, ``make
-signoff`` in a clean clone of c8db946, and run release_2p1c_bars, the release
-bars of both revisions). Its views are those that ``make signoff`` writes in
-a clean clone of c8db946, and the tables of sections 2 and 5.2 are theirs.
-The ``clk`` skew at the registers and SRAMs is 0.295 ns at the slow corner
-and 0.139 ns at the fast corner, and the insertion delay is given in section
-5.2. The worst hold slack inside the block is +0.0310 ns at the fast corner
-with 0.1.4 and +0.0500 ns with 0.1.3, and the timing models' own sessions
-read at least @MODELHOLD4@ ns and @MODELHOLD3@ ns, so the chip should keep its own clock
-skew at the block's pins small. The project README gives the figures and the
-open items.
+with every target of the specification met (run release_2p1c, ``make signoff``
+in a clean clone of c8db946, and run release_2p1c_bars, the release bars of
+both revisions). Its views are those that ``make signoff`` writes in a clean
+clone of c8db946. Run release_2p1d repeated that ``make signoff`` and recorded
+the same sign-off figures of both revisions and the same reference pins as
+release_2p1c. The wire capacitance of section 2.2 and the slack tables of
+section 2.4 are read from release_2p1d's sign-off and views, and the reference
+pins of section 2.3 and the insertion table of section 5.2 from
+release_2p1c's. The ``clk`` skew at the registers and SRAMs is 0.295 ns at the
+slow corner and 0.139 ns at the fast corner, and the insertion delay is given
+in section 5.2. The worst hold slack inside the block is +0.0310 ns at the
+fast corner with 0.1.4 and +0.0500 ns with 0.1.3, and the timing models' own
+sessions read at least +0.0306 ns and +0.0500 ns, so the chip should keep its
+own clock skew at the block's pins small. The project README gives the figures
+and the open items.

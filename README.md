@@ -49,6 +49,11 @@ SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebu
 
 Release 2.1 is rebuilt by `make signoff` in a clean clone of c8db946 with
 build/ linked to an empty folder; main's flow inputs are equal to c8db946's.
+Run release_2p1d did so a second time (2 h 43 min on an idle machine, exit
+0, both sign-offs SIGNOFF PASS with 29 passed): its recorded sign-off
+figures of both revisions equal release_2p1c's row for row, and its views
+carry the same reference pins. The slack tables and wire capacitance of the
+integration notes (sections 2.2 and 2.4) are read from it.
 
 Every target of release 2.1 is met on its final database, the `clk` skew at
 slow included (0.295 ns against 0.35 ns): `signoff/pending` is empty. The
