@@ -80,3 +80,4 @@ release_2p1c,2026-12-25,c8db946 (clean clone; build/ empty),make signoff: both s
 ci_trial_2p1f,2026-12-25,8cc6f90 (clean clone; empty HOME),CI,,,,,,,".ci/run: 11 passed, 0 failed in 1,614 s, beside the release bars (signoff/pending empty; later commits change records and documents only)"
 release_2p1c_bars,2026-12-25,8a542ff (clone holding the recorded rows) on release_2p1c's build folder,signoff --release with 0.1.4 and 0.1.3 (-j 3 each),+0.2950 (0.1.4) / +0.4692 (0.1.3),,+0.0310 / +0.0500,,0,1062039,"SIGNOFF PASS aberration_corrector-0p1p4 and -0p1p3: 30 passed each; not applicable: frozen, rebuilt, levels, faults; 4,449 s and 4,749 s beside the views and a CI trial"
 release_2p1d,2026-12-25,c8db946 (clean clone; build/ empty),make signoff: both sign-offs SIGNOFF PASS,+0.2950 (0.1.4) / +0.4692 (0.1.3),0,+0.0310 (0.1.4) / +0.0500 (0.1.3),0,0,1062039,"Repeat of release_2p1c on an idle machine, 8 flow threads, every stage once, exit 0 after 2 h 43 min: the 14 recorded sign-off figures of each revision equal release_2p1c's rows; views of both revisions pass (VIEWS SLACK PASS, 12 sessions each; model hold at least +0.0306 / +0.0500 ns) with the same reference pins; sign-off wire capacitance 491.73 / 439.04 / 386.36 pF at slow / typ / fast; figures of the integration notes' sections 2.2 and 2.4"
+ci_trial_28,2026-12-25,ced9e5e (clean clone; empty HOME),CI,,,,,,,".ci/run: 11 passed, 0 failed in 1,224 s on an idle machine (commits after 06e910d change documents and records only)"
