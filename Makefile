@@ -76,15 +76,15 @@ INPUTS_floorplan = $(RESULTS)/1_synth.sdc $(CONSTRAINTS) $(HOOKS_floorplan)
 INPUTS_gplace    = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONSTRAINTS) flow/connect_supplies.tcl
 INPUTS_place     = $(RESULTS)/3_3_place_gp.odb $(CONSTRAINTS) flow/connect_supplies.tcl flow/scan_stitch.tcl
 INPUTS_cts       = $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/clock_tree.tcl flow/cts_repair.tcl flow/clock_balance.tcl
-INPUTS_grt       = $(RESULTS)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl flow/route_repair.tcl
+INPUTS_grt       = $(RESULTS)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl flow/route_repair.tcl flow/macro_diodes.tcl
 INPUTS_route     = $(RESULTS)/5_1_grt.odb $(CONSTRAINTS)
 INPUTS_final     = $(RESULTS)/5_route.odb $(CONSTRAINTS) flow/final_report.tcl
-INPUTS_eco       = $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/eco.tcl flow/final_report.tcl scripts/scale_spef.py
+INPUTS_eco       = $(RESULTS)/6_final.odb $(CONSTRAINTS) flow/eco.tcl flow/macro_diodes.tcl flow/final_report.tcl scripts/scale_spef.py
 INPUTS_views     = $(LIBECO_RESULTS)/6_final.odb $(LIBECO_RESULTS)/6_final.gds $(KIT_0P1P3)/* $(KIT_DIR)/* flow/views.tcl flow/outline.tcl scripts/flow_settings.tcl \
                    scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc constraints/common.tcl \
                    constraints/crossings.tcl
 
-INPUTS_libeco    = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_after.spef $(CONSTRAINTS) flow/lib_eco.tcl \
+INPUTS_libeco    = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/7_eco_after.spef $(CONSTRAINTS) flow/lib_eco.tcl flow/macro_diodes.tcl \
                    scripts/scale_spef.py $(KIT_0P1P3)/* $(KIT_DIR)/*
 
 # stages whose sessions read the SDC, and so the sign-off's sdc.tcl
@@ -554,14 +554,18 @@ SIGNOFF_RUNS := 0p1p4:signoff/$(DESIGN).toml \
 
 signoff: power-sources own-checks
 	mkdir -p $(SIGNOFF_LOGS)
+	( status=0; $(MAKE) --no-print-directory antenna-strict ANTENNA_THREADS=4 > $(SIGNOFF_LOGS)/antenna.log 2>&1 \
+	  || status=$$?; echo $$status > $(SIGNOFF_LOGS)/antenna.status ) & \
 	$(foreach run,$(SIGNOFF_RUNS),( status=0; signoff run $(subst @, ,$(lastword $(subst :, ,$(run)))) -j 6 --record \
 	  > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log 2>&1 || status=$$?; \
 	  echo $$status > $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status ) & ) wait
 	$(foreach run,$(SIGNOFF_RUNS),tail -n 1 $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).log;)
+	tail -n 1 $(SIGNOFF_LOGS)/antenna.log
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory notch-test views-sdc-test views-slack-test
-	$(MAKE) --no-print-directory pin-compare pin-compare-bad clock-report-bad
+	$(MAKE) --no-print-directory pin-compare pin-compare-bad clock-report-bad antenna-strict-bad
 	$(foreach run,$(SIGNOFF_RUNS),test "$$(cat $(SIGNOFF_LOGS)/$(firstword $(subst :, ,$(run))).status)" = 0;)
+	test "$$(cat $(SIGNOFF_LOGS)/antenna.status)" = 0
 	$(MAKE) --no-print-directory record-rows
 
 # Extra DRC: the sign-off's drc check with the kit's extra rule decks
@@ -582,6 +586,39 @@ drc-markers-bad:
 	if $(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_markers_bad --zero M1.b,NW.b1 \
 	  > build/drc_markers_bad.log; then exit 1; fi
 	grep "^FAIL NW.b1: 1 markers, none allowed" build/drc_markers_bad.log
+
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The final GDS against a run-time copy of the kit's antenna deck in which a
+# layer's ratio counts only until a diode or driver joins the gate's net on
+# that layer or below. It sees the nets across the SRAMs' edges, whose metal
+# and gates the sign-off's check_antennas does not read. Ratios up to 220
+# against the limit of 200 stand and are listed. antenna-strict-bad runs it
+# on three generated layouts: bad and higher_diode (a diode joined only on
+# Metal2, which the kit's own deck passes) must fail Ant.b at Metal1 with a
+# ratio of 400, and good must pass.
+ANTENNA_STRICT     ?= $(CURDIR)/build/antenna_strict
+ANTENNA_STRICT_BAD ?= $(CURDIR)/build/antenna_strict_bad
+ANTENNA_THREADS    ?= 8
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(STAMPS)/libeco.done
+	$(PYTHON_EXE) scripts/antenna_strict.py $(LIBECO_RESULTS)/6_final.gds $(DESIGN) \
+	  $(ANTENNA_STRICT) --threads $(ANTENNA_THREADS)
+
+antenna-strict-bad:
+	rm -rf $(ANTENNA_STRICT_BAD)
+	$(PYTHON_EXE) tests/cases/antenna/make_cases.py $(ANTENNA_STRICT_BAD)/cases
+	for case in bad higher_diode; do \
+	  if $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_STRICT_BAD)/cases/$$case.gds $$case \
+	    $(ANTENNA_STRICT_BAD)/$$case > $(ANTENNA_STRICT_BAD)/$$case.log; then exit 1; fi; \
+	  grep -E "^FAIL +Ant\.b_Metal1 +ratio +400\.000 " $(ANTENNA_STRICT_BAD)/$$case.log; \
+	  grep "^ANTENNA FAIL 7 of 7 markers fail" $(ANTENNA_STRICT_BAD)/$$case.log; \
+	done
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_STRICT_BAD)/cases/good.gds good \
+	  $(ANTENNA_STRICT_BAD)/good > $(ANTENNA_STRICT_BAD)/good.log
+	grep "^ANTENNA PASS 0 markers" $(ANTENNA_STRICT_BAD)/good.log
 
 # The two runs record side by side into one file: each configuration must
 # have its rows there (RECORD_FILE names another file for a test).

@@ -195,6 +195,10 @@ dict for {name net} $long_nets {
 }
 utl::info FLW 954 "$driven long nets buffered at their drivers"
 
+# SRAM pins that repair moved onto new nets
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes eco
+
 # Only new and resized cells move, so the rest of the routing stands.
 set held [list]
 foreach inst [$block getInsts] {

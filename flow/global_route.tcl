@@ -38,3 +38,16 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 utl::info FLW 981 "clock_trunk rule on [llength $trunk_nets] nets: $trunk_nets"
+
+# ----------------------------------------------------------------------------
+# Diodes at the SRAMs
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes grt
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect

@@ -7,8 +7,9 @@
 # revisions loaded: slow, typ and fast from the 0.1.4 copies, on which the
 # flow implements, and slow_0p1p3, typ_0p1p3 and fast_0p1p3 from the 0.1.3
 # copies. It starts from the routed and repaired database (variant eco),
-# which it never writes, and may only add hold buffers and resize cells. Its
-# result is the database that the sign-off judges with either revision.
+# which it never writes, and may only add hold buffers and diodes and resize
+# cells. Its result is the database that the sign-off judges with either
+# revision.
 
 # The ECO runs in rounds, a session each (LIBECO_ROUND 1, 2, ...): a round
 # repairs, routes the changed nets and extracts, and the next one starts
@@ -363,6 +364,10 @@ if { [worst_of $repaired 0] < 0 } {
   repair_timing -setup -setup_margin 0.010 -sequence sizeup -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -verbose
 }
+
+# SRAM pins that hold buffers moved onto new nets
+source [file join $project flow macro_diodes.tcl]
+place_macro_diodes libeco$round
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells

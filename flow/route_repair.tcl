@@ -34,7 +34,10 @@ route_repair_counts before
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -verbose
 
 # New buffers are legalised and only the nets that changed are routed again.
+# A buffer that repair puts ahead of an SRAM pin takes the pin onto a new
+# net, which gets its own diode.
 global_route -start_incremental
+place_macro_diodes grt_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_route_repair.rpt
 global_connect

@@ -55,6 +55,7 @@ step fourstate_bad  python3 tests/fourstate/run_fourstate.py --self-test
 step scan_shift     python3 scripts/scan_shift.py tests/cases/scan_chains.v --top scan_chains --chains 2
 step scan_shift_bad expect_failure python3 scripts/scan_shift.py tests/cases/scan_chains_broken.v --top scan_chains --chains 2
 step drc_markers_bad make drc-markers-bad
+step antenna_strict_bad make antenna-strict-bad
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, its checks and signoff --early
