@@ -101,10 +101,10 @@ proc eco_figures { label } {
   foreach corner $::env(CORNERS) {
     dict set figures $corner [list [worst $corner max] [worst $corner min]]
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::reports/8_libeco_${label}_electrical.rpt
+  set electrical $::reports/8_libeco_${label}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
   dict set figures electrical [list [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_capacitance_violation_count] [fanout_over $electrical]]
   set file $::reports/8_libeco_${label}_paths.rpt
   close [open $file w]
   foreach corner $::env(CORNERS) {
@@ -123,8 +123,48 @@ proc eco_figures { label } {
       $setup $hold]
   }
   lassign [dict get $figures electrical] slew capacity fanout
-  utl::info FLW 962 "$label electrical: slew $slew, capacitance $capacity, fanout $fanout pins over"
+  utl::info FLW 962 "$label electrical: slew $slew, capacitance $capacity, fanout $fanout pins over (diodes aside)"
   return $figures
+}
+
+# Fanout counted as the sign-off counts it, with antenna diodes aside. A
+# diode beside an SRAM pin takes a net at the limit of 8 one load over in
+# OpenSTA's count, which the sign-off passes.
+proc fanout_over { file } {
+  set over 0
+  set listed 0
+  set section 0
+  set handle [open $file]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^max (\w+)} $line -> check] } {
+      set section [expr { $check eq "fanout" }]
+      continue
+    }
+    if { !$section || ![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s.*\(VIOLATED\)} $line -> name limit] } {
+      continue
+    }
+    incr listed
+    set driver [get_ports -quiet [string map {[ \[ ] \]} $name]]
+    if { $driver eq "" } {
+      set driver [violation_pin $name]
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      incr loads [expr { [$bterm getIoType] eq "OUTPUT" }]
+    }
+    incr over [expr { $loads > $limit }]
+  }
+  close $handle
+  if { $listed != [sta::max_fanout_violation_count] } {
+    utl::error FLW 989 "$listed fanout violators read from $file, OpenSTA counts [sta::max_fanout_violation_count]"
+  }
+  return $over
 }
 
 proc worst_of { figures index } {
