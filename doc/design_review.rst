@@ -215,3 +215,23 @@ R17  OpenSTA's violator list and count pass a     fault    The library ECO count
 R18  The routed ECO times the nets that its       fault    Not changed; the library ECO's sizing closed  open
      repair adds with no parasitics (EST-0027)             the scan enable chains it left (-2.05 ns)
 ==== ============================================ ======== ============================================= ===========================
+
+5 Antenna faults at the SRAMs
+=============================
+
+The final GDS of release 2.1 broke the antenna limit at SRAM gates, which
+the sign-off's antenna check does not see. The faults and their fixes are
+given in the following table, each covered on the database of commit
+9241071, run release_2p2b.
+
+==== ============================================ ======== ============================================= ===========================
+No.  Failing case                                 Severity Fix or cover                                  Status
+==== ============================================ ======== ============================================= ===========================
+R19  Gates inside an SRAM reach 221.6 against     fault    A diode beside every SRAM input and every     met (release_2p2b: ``make antenna-strict`` finds no marker on the final GDS; 8 gates over 200 on release 2.1's GDS, run antenna_before)
+     200 at Metal3, where the driver joins the             gate that an SRAM drives, placed again after
+     pin only on Metal4                                    each repair (specification section 7);
+                                                           ``make antenna-strict`` on the final GDS
+R20  A diode beside an SRAM pin takes a driver    fault    The library ECO counts fanout without         met (release_2p2b: the library ECO closed in round 2; fanout passes in both sign-offs)
+     at the fanout limit of 8 to 9 loads, so the           antenna cells, as the sign-off does
+     library ECO never closes                              (9241071)
+==== ============================================ ======== ============================================= ===========================

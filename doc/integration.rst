@@ -23,8 +23,8 @@ corrector: design specification).
 ================
 
 The views handed to the chip are listed in the following table. All except
-the cell-list files are written from the final routed database of release
-2.1, that of the library ECO, which closes the block at 125 MHz on both
+the cell-list files are written from the final routed database of commit
+9241071, that of the library ECO, which closes the block at 125 MHz on both
 revisions of the SG13G2 standard-cell Liberty (section 2.5).
 
 =============== ==================================================================================
@@ -116,7 +116,7 @@ as extracted. The slow and fast files keep the resistance and scale every
 ground and coupling capacitance by 1.12 and 0.88, as the ECO stage reads the
 routed parasitics and as the sign-off times its corners. The wire
 capacitance of the sign-off's extraction of the same database at these
-corners is 491.73, 439.04 and 386.36 pF (run release_2p1d).
+corners is 498.70, 445.27 and 391.83 pF (run release_2p2b).
 
 Each timing model is written by ``write_timing_model`` in a session that
 holds only its corner's Liberty and SPEF, because with several corners loaded
@@ -139,18 +139,18 @@ committed SDC takes each port budget against the mean clock arrival at the
 block's registers (section 7). Each written SDC ties it, by
 ``-reference_pin``, to the register clock pin nearest that mean at its own
 corner, as the sign-off does when it times that corner. The pins are given in
-the following table (run release_2p1c, func and shift alike).
+the following table (run release_2p2b, func and shift alike).
 
-======== ====== =========================================================== ====================================================
-Revision Corner ``clk``                                                     ``pclk``
-======== ====== =========================================================== ====================================================
-0.1.4    slow   ``lane[1].correlator/index[4]$_DFFE_PN0P_/CLK``             ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.4    typ    ``profile/entry[309]$_DFFE_PN0P_/CLK``                      ``registers/prdata[31]$_DFFE_PN0P_/CLK``
-0.1.4    fast   ``lane[4].correlator/base[1]$_DFFE_PN0P_/CLK``              ``registers/prdata[1]$_DFFE_PN0P_/CLK``
-0.1.3    slow   ``lane[1].correlator/half_memory$_DFF_PN0_/CLK``            ``registers/register_threshold[14]$_DFFE_PN0P_/CLK``
-0.1.3    typ    ``reformer/holding[201]$_DFF_P_/CLK``                       ``registers/prdata[31]$_DFFE_PN0P_/CLK``
-0.1.3    fast   ``lane[4].correlator/mac[1].unit/product[0]$_DFF_PN0_/CLK`` ``registers/prdata[1]$_DFFE_PN0P_/CLK``
-======== ====== =========================================================== ====================================================
+======== ====== ============================================================ ======================================================
+Revision Corner ``clk``                                                      ``pclk``
+======== ====== ============================================================ ======================================================
+0.1.4    slow   ``lane[1].correlator/mac[3].unit/product[14]$_DFF_PN0_/CLK`` ``crossing/config_hold_threshold[13]$_DFFE_PP_/CLK``
+0.1.4    typ    ``reformer/slot_select[0]$_DFF_PN0_/CLK``                    ``registers/prdata[26]$_DFFE_PN0P_/CLK``
+0.1.4    fast   ``bank[4].store/write_address_stage[5]$_DFF_P_/CLK``         ``registers/pslverr$_DFFE_PN0P_/CLK``
+0.1.3    slow   ``bank[0].store/reform_address_stage[3]$_DFF_P_/CLK``        ``crossing/config_hold_threshold[13]$_DFFE_PP_/CLK``
+0.1.3    typ    ``interpolator/west_right[14]$_DFF_P_/CLK``                  ``registers/prdata[26]$_DFFE_PN0P_/CLK``
+0.1.3    fast   ``lane[4].correlator/base_in[3]$_DFF_PN0_/CLK``              ``registers/pslverr$_DFFE_PN0P_/CLK``
+======== ====== ============================================================ ======================================================
 
 The chip should read the SDC of each corner with that corner's Liberty and
 SPEF. One SDC for all corners does not reproduce the block's budgets, because
@@ -174,31 +174,31 @@ a missing SPEF are rejected.
 The timing sessions of the views read the constraints as the sign-off reads
 them. Their worst slack, over every endpoint and over the paths from register
 to register (SRAMs included), is given in the following table for each
-revision, in ns (run release_2p1d). Over every endpoint they equal the
+revision, in ns (run release_2p2b). Over every endpoint they equal the
 sign-off's figures of the same database and revision to the digits shown,
 and the SDC test read the same figures in plain OpenSTA.
 
 ======== ===== ====== ======== =============== ======== ==============
 Revision Mode  Corner Setup    Setup, internal Hold     Hold, internal
 ======== ===== ====== ======== =============== ======== ==============
-0.1.4    func  slow   +0.2950  +0.2950         +0.0823  +0.0823
-0.1.4    func  typ    +2.1214  +3.2082         +0.0517  +0.0517
-0.1.4    func  fast   +2.7200  +4.8229         +0.0310  +0.0310
-0.1.4    shift slow   +6.8259  +6.8259         +0.0823  +0.0823
-0.1.4    shift typ    +7.2848  +7.2848         +0.0517  +0.0517
-0.1.4    shift fast   +7.5465  +7.5465         +0.0310  +0.0310
-0.1.3    func  slow   +0.4692  +0.4692         +0.1214  +0.1214
-0.1.3    func  typ    +2.2386  +3.4042         +0.0818  +0.0818
-0.1.3    func  fast   +2.8042  +4.9732         +0.0500  +0.0500
-0.1.3    shift slow   +6.8313  +6.8313         +0.1214  +0.1214
-0.1.3    shift typ    +7.2884  +7.2884         +0.0818  +0.0818
-0.1.3    shift fast   +7.5494  +7.5494         +0.0500  +0.0500
+0.1.4    func  slow   +0.1325  +0.1325         +0.1165  +0.1165
+0.1.4    func  typ    +2.1150  +3.1199         +0.0827  +0.0827
+0.1.4    func  fast   +2.7141  +4.8216         +0.0339  +0.0339
+0.1.4    shift slow   +6.8148  +6.8148         +0.1165  +0.1165
+0.1.4    shift typ    +7.2789  +7.2789         +0.0827  +0.0827
+0.1.4    shift fast   +7.5430  +7.5430         +0.0339  +0.0339
+0.1.3    func  slow   +0.4598  +0.4598         +0.1550  +0.1550
+0.1.3    func  typ    +2.2312  +3.3467         +0.1150  +0.1150
+0.1.3    func  fast   +2.7990  +4.9767         +0.0577  +0.0577
+0.1.3    shift slow   +6.8202  +6.8202         +0.1550  +0.1550
+0.1.3    shift typ    +7.2825  +7.2825         +0.1150  +0.1150
+0.1.3    shift fast   +7.5460  +7.5460         +0.0577  +0.0577
 ======== ===== ====== ======== =============== ======== ==============
 
 The model sessions leave the port drivers out, so the clock enters with an
 ideal edge and their figures differ from the block's. Their worst slack over
 every endpoint and from register to register is given in the following
-table, in ns (run release_2p1d). ``make views-slack-test`` holds every
+table, in ns (run release_2p2b). ``make views-slack-test`` holds every
 session of both tables to setup >= 0 and hold >= +0.010 ns, and the library
 ECO closes hold in the same view, without port drivers.
 
@@ -206,28 +206,28 @@ ECO closes hold in the same view, without port drivers.
 Revision Mode   Corner Setup   Hold    Setup,   Hold,
                                        internal internal
 ======== ====== ====== ======= ======= ======== ========
-0.1.4    func   slow   +0.2950 +0.0823 +0.295   +0.082
-0.1.4    func   typ    +2.1841 +0.0517 +3.208   +0.052
-0.1.4    func   fast   +2.7539 +0.0306 +4.823   +0.031
-0.1.4    shift  slow   +6.8259 +0.0823 +6.826   +0.082
-0.1.4    shift  typ    +7.2848 +0.0517 +7.285   +0.052
-0.1.4    shift  fast   +7.5465 +0.0306 +7.546   +0.031
-0.1.3    func   slow   +0.4692 +0.1214 +0.469   +0.121
-0.1.3    func   typ    +2.2979 +0.0818 +3.404   +0.082
-0.1.3    func   fast   +2.8398 +0.0500 +4.973   +0.050
-0.1.3    shift  slow   +6.8313 +0.1214 +6.831   +0.121
-0.1.3    shift  typ    +7.2884 +0.0818 +7.288   +0.082
-0.1.3    shift  fast   +7.5494 +0.0500 +7.549   +0.050
+0.1.4    func   slow   +0.1325 +0.1165 +0.133   +0.117
+0.1.4    func   typ    +2.1777 +0.0827 +3.120   +0.083
+0.1.4    func   fast   +2.7521 +0.0323 +4.822   +0.034
+0.1.4    shift  slow   +6.8148 +0.1165 +6.815   +0.117
+0.1.4    shift  typ    +7.2789 +0.0827 +7.279   +0.083
+0.1.4    shift  fast   +7.5430 +0.0323 +7.543   +0.034
+0.1.3    func   slow   +0.4598 +0.1550 +0.460   +0.155
+0.1.3    func   typ    +2.2905 +0.1150 +3.347   +0.115
+0.1.3    func   fast   +2.8346 +0.0577 +4.977   +0.058
+0.1.3    shift  slow   +6.8202 +0.1550 +6.820   +0.155
+0.1.3    shift  typ    +7.2825 +0.1150 +7.283   +0.115
+0.1.3    shift  fast   +7.5460 +0.0577 +7.546   +0.058
 ======== ====== ====== ======= ======= ======== ========
 
 2.5 Liberty revision
 --------------------
 
-Release 2.1 is implemented on revision 0.1.4 of the SG13G2 standard-cell
+The block is implemented on revision 0.1.4 of the SG13G2 standard-cell
 Liberty, the kit's, from synthesis on, and its database is signed off with
 0.1.4 and with 0.1.3, the copy that the flow's platform holds (run
-release_2p1c): setup +0.2950 ns and hold +0.0310 ns with 0.1.4, setup
-+0.4692 ns and hold +0.0500 ns with 0.1.3. The chip may time the block with
+release_2p2b): setup +0.1325 ns and hold +0.0339 ns with 0.1.4, setup
++0.4598 ns and hold +0.0577 ns with 0.1.3. The chip may time the block with
 the revision that its own flow uses, taking the Liberty models and SDC files
 of the matching folder: ``lib_0p1p4/`` with 0.1.4 and ``lib_0p1p3/`` with
 0.1.3. The other files are the same in both folders. Each folder's models
@@ -289,6 +289,14 @@ No pin lies on the north, east or notch edges. The south edge has no pin
 from x 980.4 um to 1,457.0 um, where the beamsum SRAM and its keep-out sit,
 or east of x 1,985.0 um, where banks 6 and 7 sit.
 
+The LEF abstract carries no antenna values, so the chip's ``check_antennas``
+sees neither the block's wiring behind a pin nor the gates that it reaches.
+The chip should place an antenna diode beside each input pin of the block and
+beside each gate that an output pin drives, as the block does at its SRAMs,
+and check its merged GDS with the macros' metal and gates counted, for
+example with the strict antenna check of ``make antenna-strict``
+(``scripts/antenna_strict.py``).
+
 5 Clocks, resets and scan
 =========================
 
@@ -324,27 +332,26 @@ core scan budget, which is 40% of the period: 3.2 ns at 8.000 ns against
 
 The chip must balance its own clock tree against the block's insertion delay,
 from the clock pin to the registers' and SRAMs' clock pins. It is given in
-the following table for release 2.1 (run release_2p1c,
+the following table (run release_2p2b,
 ``scripts/clock_report.tcl`` with each corner's scaled extraction and
-Liberty 0.1.4; with 0.1.3 every figure is within 3 ps of it). The figures
+Liberty 0.1.4; with 0.1.3 every figure is within 2 ps of it). The figures
 cover every register and SRAM clock pin of ``clk`` (7,735 pins, 9 of them
 SRAMs) and every register clock pin of ``pclk`` (140), in ns.
 
 ========== ====== ===== ===== ===== ===== ===============
 Clock      Corner Min   Mean  Max   Skew  SRAM clock pins
 ========== ====== ===== ===== ===== ===== ===============
-``clk``    slow   1.496 1.689 1.791 0.295 1.496 to 1.610
-``clk``    typ    0.955 1.081 1.152 0.197 0.955 to 1.028
-``clk``    fast   0.661 0.741 0.799 0.139 0.661 to 0.711
-``pclk``   slow   0.558 0.568 0.576 0.017
-``pclk``   typ    0.356 0.363 0.370 0.014
-``pclk``   fast   0.236 0.242 0.249 0.013
+``clk``    slow   1.506 1.690 1.800 0.294 1.506 to 1.607
+``clk``    typ    0.961 1.081 1.167 0.206 0.961 to 1.025
+``clk``    fast   0.664 0.741 0.812 0.148 0.664 to 0.709
+``pclk``   slow   0.559 0.568 0.576 0.017
+``pclk``   typ    0.356 0.363 0.369 0.013
+``pclk``   fast   0.236 0.242 0.248 0.012
 ========== ====== ===== ===== ===== ===== ===============
 
 Each SRAM clock pin leads the earliest of its read capture registers, by
-0.027 to 0.196 ns at slow and 0.006 to 0.069 ns at fast. The latest pin of
-``clk`` is a register of lane 5 at slow and a register behind the
-reformer's south-leg clock gate at typ and fast.
+0.035 to 0.171 ns at slow and 0.009 to 0.070 ns at fast. The latest pin of
+``clk`` is a register of the reformer at every corner.
 
 The SDC of each mode and corner (section 2.3) carries the insertion by
 ``-reference_pin``: each port budget is taken against the clock arrival at
@@ -354,7 +361,7 @@ Liberty model or netlist and SPEF, times the block's ports from the arrival
 in this table. The timing models hold the same insertion in their arcs. The
 reference pins are given in section 2.3.
 
-A chip that balances its clock pins to the mean arrivals (1.689 ns for
+A chip that balances its clock pins to the mean arrivals (1.690 ns for
 ``clk`` and 0.568 ns for ``pclk`` at slow) sees the block's port budgets as
 section 7 gives them.
 
@@ -447,21 +454,21 @@ combinational path runs from an input to an output.
 8 Status
 ========
 
-Release 2.1, the 125 MHz speed grade at commit c8db946, is the signed-off
-release: implemented on the kit's standard-cell Liberty 0.1.4 from synthesis
-and signed off on one database with revision 0.1.4 and with revision 0.1.3,
-with every target of the specification met (run release_2p1c, ``make signoff``
-in a clean clone of c8db946, and run release_2p1c_bars, the release bars of
-both revisions). Its views are those that ``make signoff`` writes in a clean
-clone of c8db946. Run release_2p1d repeated that ``make signoff`` and recorded
-the same sign-off figures of both revisions and the same reference pins as
-release_2p1c. The wire capacitance of section 2.2 and the slack tables of
-section 2.4 are read from release_2p1d's sign-off and views, and the reference
-pins of section 2.3 and the insertion table of section 5.2 from
-release_2p1c's. The ``clk`` skew at the registers and SRAMs is 0.295 ns at the
-slow corner and 0.139 ns at the fast corner, and the insertion delay is given
-in section 5.2. The worst hold slack inside the block is +0.0310 ns at the
-fast corner with 0.1.4 and +0.0500 ns with 0.1.3, and the timing models' own
-sessions read at least +0.0306 ns and +0.0500 ns, so the chip should keep its
-own clock skew at the block's pins small. The project README gives the figures
-and the open items.
+The views are those that ``make signoff`` writes at commit 9241071, the
+125 MHz speed grade with an antenna diode beside every SRAM input and every
+gate that an SRAM output drives (specification, section 7). Its database is
+implemented on the kit's standard-cell Liberty 0.1.4 from synthesis and
+signed off on one database with revision 0.1.4 and with revision 0.1.3, with
+every target of the specification met (run release_2p2b), and its final GDS
+has no marker in the strict antenna check. The release bars have not been
+run on it, so release 2.1 (commit c8db946) is the last release. The GDS of
+release 2.1 breaks the antenna limit at two gates behind bank 0's
+``A_ADDR[6]`` (221.6 against 200 at Metal3), which the sign-off's own
+antenna check does not see, so its views should not be taken. Every figure
+of sections 2 and 5.2 comes from run release_2p2b. The ``clk`` skew at the
+registers and SRAMs is 0.294 ns at the slow corner and 0.148 ns at the fast
+corner. The worst hold slack inside the block is +0.0339 ns at the fast
+corner with 0.1.4 and +0.0577 ns with 0.1.3, and the timing models' own
+sessions read at least +0.0323 ns and +0.0577 ns, so the chip should keep
+its own clock skew at the block's pins small. The project README gives the
+figures and the open items.

@@ -629,6 +629,18 @@ Bank 7      2,431.68 7.56     MX          north
 Beamsum     1,010.40 7.56     MX          north
 =========== ======== ======== =========== =========
 
+Every SRAM input has an antenna diode (``sg13g2_antennanp``) placed 32 um
+out from the pin's edge, just outside the keep-out, and legalised from
+there, and every cell input that an SRAM output drives has one beside its
+cell. The SRAM abstracts give
+the macros' own wiring behind an input up to 70 of the ratio limit of 200
+(``A_ADDR[5]``), and the router may join a driver to an SRAM pin only on a
+higher metal, so such a net can break the limit in the GDS while
+``check_antennas`` passes it. The diodes are placed before global routing and again after every repair
+that moves an SRAM pin onto a new net. The final GDS is checked with the
+macros' metal and gates by ``make antenna-strict``, in which a diode or
+driver counts only from the metal layer that joins it.
+
 Macros are placed in R0 or MX only, so that their Metal4 supply pins run
 vertically under the Metal5 straps. The inputs ``in_*`` sit on the corner
 block's west edge. The APB and the result stream sit on the south edge west of

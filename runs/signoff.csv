@@ -14,33 +14,33 @@ aberration_corrector,synth_cells,53880
 aberration_corrector,timed_endpoints,51522
 aberration_corrector,wire_length_um,2.98702e+06
 aberration_corrector-0p1p3,bench_iteration_cycles,10236
-aberration_corrector-0p1p3,cell_area_um2,1.06204e+06
+aberration_corrector-0p1p3,cell_area_um2,1.07273e+06
 aberration_corrector-0p1p3,core_area_um2,4.04007e+06
 aberration_corrector-0p1p3,die_area_um2,4.0996e+06
 aberration_corrector-0p1p3,excepted_endpoints,280
 aberration_corrector-0p1p3,exceptions,11
-aberration_corrector-0p1p3,hold_slack_ns,0.050023
+aberration_corrector-0p1p3,hold_slack_ns,0.057717
 aberration_corrector-0p1p3,max_delays_ns,28
 aberration_corrector-0p1p3,period_ns,8
-aberration_corrector-0p1p3,power_mw,98.9111
-aberration_corrector-0p1p3,setup_slack_ns,0.469156
+aberration_corrector-0p1p3,power_mw,98.9831
+aberration_corrector-0p1p3,setup_slack_ns,0.459805
 aberration_corrector-0p1p3,synth_cells,54403
 aberration_corrector-0p1p3,timed_endpoints,51862
-aberration_corrector-0p1p3,wire_length_um,3.03819e+06
+aberration_corrector-0p1p3,wire_length_um,3.06246e+06
 aberration_corrector-0p1p4,bench_iteration_cycles,10236
-aberration_corrector-0p1p4,cell_area_um2,1.06204e+06
+aberration_corrector-0p1p4,cell_area_um2,1.07273e+06
 aberration_corrector-0p1p4,core_area_um2,4.04007e+06
 aberration_corrector-0p1p4,die_area_um2,4.0996e+06
 aberration_corrector-0p1p4,excepted_endpoints,280
 aberration_corrector-0p1p4,exceptions,11
-aberration_corrector-0p1p4,hold_slack_ns,0.030972
+aberration_corrector-0p1p4,hold_slack_ns,0.033893
 aberration_corrector-0p1p4,max_delays_ns,28
 aberration_corrector-0p1p4,period_ns,8
-aberration_corrector-0p1p4,power_mw,99.9254
-aberration_corrector-0p1p4,setup_slack_ns,0.295019
+aberration_corrector-0p1p4,power_mw,100.004
+aberration_corrector-0p1p4,setup_slack_ns,0.132527
 aberration_corrector-0p1p4,synth_cells,54403
 aberration_corrector-0p1p4,timed_endpoints,51862
-aberration_corrector-0p1p4,wire_length_um,3.03819e+06
+aberration_corrector-0p1p4,wire_length_um,3.06246e+06
 aberration_corrector_eco-0p1p3,bench_iteration_cycles,10236
 aberration_corrector_eco-0p1p3,cell_area_um2,1.1318e+06
 aberration_corrector_eco-0p1p3,core_area_um2,4.04007e+06

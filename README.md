@@ -12,87 +12,81 @@ SG13G2, restricted to the approved cell list, with a 125 MHz core clock (the
 speed grade of release 2.0), a 50 MHz APB clock, nine SRAM macros and an
 L-shaped outline.
 
-![Routed layout of release 2.1](doc/images/routed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the routed database of release 2.1 (run release_2p1c): banks 0 to 3 in
+The picture shows the routed database of run release_2p2b: banks 0 to 3 in
 the west leg, with a routing channel between banks 2 and 3, banks 4 to 7 in
 the south leg, the beamsum SRAM on the south edge below the inside corner,
 the TopMetal1 straps with the chip's feed points, and the notch to the
-northeast left to the transmit pulser controller. The clock distribution of
-2.1 is drawn in `doc/images/clock_tree.png`.
+northeast left to the transmit pulser controller. The clock distribution is
+drawn in `doc/images/clock_tree.png`.
 
 ## Status
 
-**Release 2.1 is commit c8db946.** Run release_2p1c is `make signoff` in a
-clean clone of c8db946, build/ linked to an empty folder, 8 flow threads: every
-stage ran once with no stop (synthesis to the end of the library ECO in
-2 h 52 min, 4 h 27 min in all beside other runs), and it ended with exit 0:
+**Main's flow (commit 9241071) is signed off with both Liberty revisions,
+and its final GDS passes the strict antenna check. The release bars have not
+been run on it, so release 2.1 (c8db946) stays the last release.** Release
+2.1's GDS breaks the antenna limit on nets into the SRAMs, which the
+sign-off's `antenna` check does not see: 221.6 against 200 at Metal3 on the
+gates behind bank 0's `A_ADDR[6]` (run antenna_before). Main's flow puts an
+antenna diode beside every SRAM input and beside every gate that an SRAM
+output drives (section "Antenna diodes at the SRAMs").
+
+Run release_2p2b is `make signoff` of 9241071 (8 flow threads). Its clone and
+build folder are those of run release_2p2a, `make signoff` of 5f67648, which
+began from the results through the clock tree of the same inputs and was
+stopped in the library ECO; the stage hashes left every stage up to the
+routed ECO current, so release_2p2b began at the library ECO. It ended with:
 
 ```
 SIGNOFF PASS aberration_corrector-0p1p4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 SIGNOFF PASS aberration_corrector-0p1p3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+ANTENNA PASS 0 markers, 0 stand (ratio 200 to 220)
 ```
 
 The views of both revisions and their three tests passed (`VIEWS SLACK
-PASS: 12 sessions` for each revision), `make pin-compare` found all 319 pins
-equal to release 1.1's, and the clock report failed as it must on its two
-bad inputs. `signoff run signoff/aberration_corrector.toml [-D
-revision=0p1p3] -j 3 --release --out build/release_REVISION` side by side, in
-a clone of 8a542ff (the recorded rows of release_2p1c) whose build/ is
-release_2p1c's folder (run release_2p1c_bars, 74 and 79 min beside a CI
-run), gave the release verdicts:
+PASS: 12 sessions` for each revision, model sessions' hold at least
++0.0323 ns with 0.1.4 and +0.0577 ns with 0.1.3), `make pin-compare` found
+all 319 pins equal to release 1.1's, the clock report failed as it must on
+its two bad inputs, and the strict antenna check failed as it must on its
+two bad layouts.
 
-```
-SIGNOFF PASS aberration_corrector-0p1p4: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF PASS aberration_corrector-0p1p3: 30 passed; not applicable: frozen, rebuilt, levels, faults
-```
+`signoff/pending` is empty. The README's figures of 9241071 come from run
+release_2p2b unless another run is named, and those of release 2.1 from run
+release_2p1c at c8db946. `runs/runs.csv` gives each run's commit, and the
+record `runs/antenna_2p2.rst` gives the antenna runs.
 
-Release 2.1 is rebuilt by `make signoff` in a clean clone of c8db946 with
-build/ linked to an empty folder; main's flow inputs are equal to c8db946's.
-Run release_2p1d did so a second time (2 h 43 min on an idle machine, exit
-0, both sign-offs SIGNOFF PASS with 29 passed): its recorded sign-off
-figures of both revisions equal release_2p1c's row for row, and its views
-carry the same reference pins. The slack tables and wire capacitance of the
-integration notes (sections 2.2 and 2.4) are read from it.
-
-Every target of release 2.1 is met on its final database, the `clk` skew at
-slow included (0.295 ns against 0.35 ns): `signoff/pending` is empty. The
-README's 2.1 figures come from run release_2p1c at c8db946 unless another run
-is named; commits after c8db946 change records and documents only.
-`runs/runs.csv` gives each run's commit, and the clocking record
-`runs/clock_tree_2p1.rst` gives the runs of 2.1 with their tool lines (section
-10 for the last attempt and the release run).
-
-The targets and the results of release 2.1 with each standard-cell Liberty
+The targets and the results of 9241071 with each standard-cell Liberty
 revision are given in the following table. Both columns judge the same
 database.
 
 | Target | Limit | Liberty 0.1.4 | Liberty 0.1.3 |
 |---|---|---|---|
 | Core clock period (`[[goal]]` period_ns) | <= 8.000 ns | 8.000 ns, `clk` in func at every corner | same |
-| Setup, every mode and corner | slack >= 0 | +0.2950 ns at slow (51,862 timed endpoints) | +0.4692 ns at slow |
-| Hold, every mode and corner | slack >= +0.010 ns | +0.0310 ns at fast, func and shift | +0.0500 ns at fast |
-| Power, workload at typical (`[[goal]]` power_mw) | <= 109.0 mW | 99.93 mW | 98.91 mW |
-| `clk` skew at slow, every register and SRAM clock pin (own clock report) | <= 0.35 ns | 0.295 ns | 0.296 ns |
-| `clk` skew at fast | <= 0.20 ns | 0.139 ns | 0.139 ns |
-| `clk` latest arrival at slow | <= 2.60 ns | 1.791 ns | 1.792 ns |
-| SRAM clock pin against its earliest read capture register | not later, each corner | every SRAM ahead: 0.027 to 0.196 ns at slow, 0.006 to 0.069 ns at fast | same order |
-| Worst setup path, launch clock late against capture (G3) | <= 0.30 ns | 0.289 ns (1.806 against 1.517 ns, derated arrivals) | SRAM read path, capture 0.041 ns after launch |
+| Setup, every mode and corner | slack >= 0 | +0.1325 ns at slow (51,862 timed endpoints) | +0.4598 ns at slow |
+| Hold, every mode and corner | slack >= +0.010 ns | +0.0339 ns at fast, func and shift | +0.0577 ns at fast |
+| Power, workload at typical (`[[goal]]` power_mw) | <= 109.0 mW | 100.00 mW | 98.98 mW |
+| `clk` skew at slow, every register and SRAM clock pin (own clock report) | <= 0.35 ns | 0.294 ns | 0.295 ns |
+| `clk` skew at fast | <= 0.20 ns | 0.148 ns | 0.148 ns |
+| `clk` latest arrival at slow | <= 2.60 ns | 1.800 ns | 1.801 ns |
+| SRAM clock pin against its earliest read capture register | not later, each corner | every SRAM ahead: 0.035 to 0.171 ns at slow, 0.009 to 0.070 ns at fast | same order |
+| Worst setup path, launch clock late against capture (G3) | <= 0.30 ns | 0.255 ns (1.777 against 1.522 ns, derated arrivals) | same path, 0.203 ns |
 | Iteration cycles at MACS_PER_LANE = 4 | <= 10,500 | 10,236 | same |
 | Bench on the RTL, gate-level simulation | pass | 16 of 16 bench items; gate-level runs pass | same |
 | Coverage of lines and branches | >= 90% | 99.8% and 99.5% | same |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7% and 95.0% | same |
 | Equivalence, RTL comparison, crossings, structure | pass | pass | pass |
 | Slew, capacitance, fanout | Liberty limits | none over | none over |
-| Clock pin slew at typical | <= 150 ps | 80.1 ps | 78.6 ps |
-| Static IR drop | <= 3% per rail | 0.141% (1.70 mV) | 0.139% |
-| DRC, LVS, routing, antennas | clean | pass (0 DRC violations) | pass |
-| Extra DRC rules; M1.b and NW.b1 at the bank gaps | 0 markers | 0 markers in 9 report databases, M1.b 0, NW.b1 0 on the final GDS (run drc_extra_2p1c) | same GDS |
+| Clock pin slew at typical | <= 150 ps | 84.9 ps | 84.4 ps |
+| Static IR drop | <= 3% per rail | 0.142% (1.70 mV) | 0.140% |
+| DRC, LVS, routing, antennas (sign-off) | clean | pass (0 DRC violations) | pass |
+| Antenna ratio with the SRAMs' metal and gates (`make antenna-strict`) | <= 200, up to 220 listed | 0 markers | same GDS |
+| Extra DRC rules; M1.b and NW.b1 at the bank gaps | 0 markers | not run on this GDS; 0 on release 2.1's (run drc_extra_2p1c) | same GDS |
 | Die area of the outline of release 1.1 | <= 4,100,000 um2 | 4,099,600 um2 (2,854.08 x 1,436.40 um) | same |
 | Outline, pins and pin order against release 1.1 | unchanged | 319 pins equal in name, layer, edge and coordinates (`make pin-compare`) | same database |
 | Standard cells | planned 31,000, ceiling 62,000 | 54,403 at synthesis, 63,044 placed | same |
-| Hold buffers | < 8% of cell area | 0.51% (745 buffers) | same database |
-| Views: notch test, SDC in plain OpenSTA, slack of every views session | pass; within 1 ps; setup >= 0, hold >= +0.010 ns | pass; every mode and corner within 1 ps; 12 sessions, model sessions' hold at least +0.0306 ns | pass; within 1 ps; at least +0.0500 ns |
+| Hold buffers | < 8% of cell area | 0.54% (784 buffers) | same database |
+| Views: notch test, SDC in plain OpenSTA, slack of every views session | pass; within 1 ps; setup >= 0, hold >= +0.010 ns | pass; every mode and corner within 1 ps; 12 sessions, model sessions' hold at least +0.0323 ns | pass; within 1 ps; at least +0.0577 ns |
 | Cell list in the final netlist and DEF | no withdrawn cell | 0 withdrawn | same |
 | Scan chains, four-state reset simulation | pass | 16 chains, 7,866 flops shifted; 0 failures | same |
 
@@ -119,6 +113,59 @@ following table (release 2.0: runs release_2p0 and breakdown_2p0; the first
 | Standard-cell area | 1,148,820 um2 | 1,062,770 um2 | 1,062,039 um2 |
 | Worst setup, 0.1.4 / 0.1.3 | +0.0675 / +0.3287 ns | +0.1852 / +0.4682 ns | +0.2950 / +0.4692 ns |
 | Worst hold, 0.1.4 / 0.1.3 | +0.0343 / +0.0700 ns | +0.0337 / +0.0528 ns | +0.0310 / +0.0500 ns |
+
+## Antenna diodes at the SRAMs
+
+The SRAMs' abstracts give the wiring behind an input pin as up to 70 of the
+antenna limit of 200, and the router may join a driver to an SRAM pin only
+on a higher metal (Metal4 on the failing nets), so up to that layer the
+pin's own wiring and the routed metal count with no diode. The sign-off's `antenna` check reads the abstracts and passes
+such a net. `make antenna-strict` reads the final GDS with the macros'
+metal and gates, by a run-time copy of the kit's antenna deck in which a
+diode or driver counts only from the metal that joins it. Ratios up to 220
+stand and are listed, and anything above fails.
+
+`flow/macro_diodes.tcl` places an `sg13g2_antennanp` 32 um out from every
+SRAM input pin, just outside the keep-out, and one beside every cell input
+that an SRAM output drives: 1,402 and 288 before global routing. It runs
+again after every repair that can put a buffer ahead of an SRAM pin (the
+global-route repair, the routed ECO and each library ECO round), and adds a
+diode wherever a pin has none of its net within reach. The library ECO now
+counts fanout as the sign-off does, with antenna diodes aside, since a
+diode took ten drivers at the limit of 8 one load over (run release_2p2a
+stopped there). The before and after figures are given in the following
+table.
+
+| Figure | Release 2.1 database (run antenna_before) | 9241071 (run release_2p2b) |
+|---|---|---|
+| Strict antenna markers over 200, Metal3 | 8 gates in banks 0 and 2, worst 221.579 (bank 0 `A_ADDR[6]`) | 0 |
+| Markers over 220 | 2 gates at 221.579 | 0 |
+| Setup, 0.1.4 / 0.1.3 | +0.2950 / +0.4692 ns (release_2p1c) | +0.1325 / +0.4598 ns |
+| Hold, 0.1.4 / 0.1.3 | +0.0310 / +0.0500 ns (release_2p1c) | +0.0339 / +0.0577 ns |
+| Standard-cell area | 1,062,039 um2 (release_2p1c) | 1,072,735 um2 |
+| Power at typ, 0.1.4 | 99.93 mW (release_2p1c) | 100.00 mW |
+
+The worst setup path with 0.1.4 is of the same kind as in release 2.1, from
+a bank's read capture register to a lane's MAC product register
+(`bank[2].store/read_data[8]` to `lane[2].correlator/mac[0].unit/product[14]`),
+with 7.053 ns of data in 33 stages against 6.803 ns before. The worst hold
+path runs into the beamsum SRAM's `A_ADDR[4]`.
+
+Open on the antenna work:
+
+- The release bars (`--release`) and the extra DRC decks (`make drc-extra`)
+  were not run on 9241071's database.
+- Run release_2p2b reused the stages through the routed ECO from run
+  release_2p2a by their input hashes; no `make signoff` of 9241071 from an
+  empty build folder was run.
+- In the crowded rows by the beamsum SRAM's pins the locked legalisation of
+  the routed database puts some diodes 57 to 70 um from their pin, beyond the
+  55 um within which a later pass counts a pin as protected, so every
+  library ECO round adds another diode to the same 22 pins (record
+  `runs/antenna_2p2.rst`, section 2). The strict check passes the result.
+- The block's own abstract carries no antenna values either; the
+  integration notes (section 4) tell the chip to protect the block's pins
+  in the same way.
 
 ## Release 2.1
 
@@ -319,7 +366,12 @@ Closed:
   rebuilds it all from a clean checkout.
 - Sign-off of one database with both Liberty revisions (release 2.0: runs
   release_2p0 and release_2p0_bars; release 2.1: runs release_2p1c and
-  release_2p1c_bars).
+  release_2p1c_bars; 9241071: run release_2p2b, without the release bars).
+- Antenna diodes at the SRAM inputs and at the gates that the SRAMs drive,
+  and the strict antenna check of the final GDS with the macros' metal and
+  gates: 9241071's GDS has no marker (run release_2p2b), release 2.1's GDS
+  fails it on bank 0's `A_ADDR[6]` (run antenna_before), and `make
+  antenna-strict-bad` fails on two generated layouts and passes a third.
 - Release 2.1 (c8db946): the clock distribution designed for the L, signed
   off with both revisions (run release_2p1c) and through the release bars
   (run release_2p1c_bars), with every target of 2.1 met: power 99.93 mW
@@ -341,6 +393,11 @@ Closed:
 
 Open:
 
+- Release 2.1's GDS breaks the antenna limit at two SRAM gates (221.6
+  against 200, run antenna_before). Main's flow fixes it and signs off
+  (run release_2p2b), but the release bars, the extra DRC decks and a
+  `make signoff` from an empty build folder have not been run on 9241071,
+  so there is no release with the diodes yet.
 - Release 2.0 only: the worst setup path with Liberty 0.1.4 (+0.068 ns in run release_2p0)
   runs from a bank's read capture register to a MAC product register, and
   its capture clock arrives 0.65 ns before its launch clock: the gated MAC
@@ -427,14 +484,15 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
+| `make ci` (or `make test`) | Landing checks: model self-test, cell-list checks, four-state and scan-shift scripts with their bad inputs, the strict antenna check on its bad layouts, sign-off's lock, design, bench, coverage and mutants, the flow through global placement with its checks and `signoff run --early`, and the floorplan check on a bad database |
 | `make kit` | Filtered run-time copies: the platform's LEF with the kit's Liberty 0.1.4 under `build/kit/` (the flow's), and the platform's Liberty 0.1.3 under `build/kit_0p1p3/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make eco`, `make lib-eco`, `make views` | Flow stages, each from the previous stage's saved database; `lib-eco` closes the routed database on six corners of both revisions (flow variant `libeco`), and `views` writes its hand-off views to `build/views/lib_0p1p4/` and `lib_0p1p3/` |
-| `make signoff` | Every stage with both ECOs, the feed points of the IR check, the own checks, the two sign-offs side by side with `--record` (Liberty 0.1.4 and 0.1.3), the views of both revisions and their three tests, and the record-rows check; fails if any of them fails |
+| `make signoff` | Every stage with both ECOs, the feed points of the IR check, the own checks, the two sign-offs side by side with `--record` (Liberty 0.1.4 and 0.1.3) and the strict antenna check beside them, the views of both revisions and their three tests, and the record-rows check; fails if any of them fails |
 | `make stale` | Each stage, and whether its hashed inputs equal those of its last run |
 | `make record-rows` | Fails unless `runs/signoff.csv` (or `RECORD_FILE`) holds rows of both sign-off configurations |
 | `make power-sources`, `make own-checks` | Feed points in `signoff/power_sources.toml`; own checks on the final netlist and database |
 | `make notch-test`, `make views-sdc-test`, `make views-slack-test` | Hand-off LEF in a test floorplan with a macro in the notch; each hand-off SDC in plain OpenSTA against the views' slack; the slack targets of every views session; each with its bad inputs |
+| `make antenna-strict`, `make antenna-strict-bad` | Antenna ratios of the final GDS with the SRAMs' metal and gates, by a run-time copy of the kit's antenna deck in which a diode or driver counts only from the metal that joins it (`build/antenna_strict/`); the same check on three generated layouts, two of which must fail |
 | `make pin-compare`, `make pin-compare-bad` | Pins of the final database (or `PIN_ODB`) against release 1.1's floorplan, built from commit e132358 in `build/release_1p1/`; the comparison on bad inputs |
 | `make image`, `make image-routed`, `make doc-images` | Pictures of the placed and the routed design, and their reduced copies in `doc/images/` |
 
