@@ -84,3 +84,4 @@ ci_trial_28,2026-12-25,ced9e5e (clean clone; empty HOME),CI,,,,,,,".ci/run: 11 p
 antenna_before,2026-12-26,f0e8f51 (clean clone; build/ seeded through the clock tree of the same inputs),make lib-eco; strict antenna check of its GDS,,,,0,,,"Release 2.1's flow rebuilt to the library ECO (8 flow threads; routed setup +0.242 ns before the ECOs, 11 nets buffered in two rounds as in release_2p1c); make antenna-strict at 9241071 on its GDS, 1,152 s on 4 threads: ANTENNA FAIL, 8 gates over 200 at Metal3 and above, 2 over 220 (221.579, bank 0 A_ADDR[6], net bank[0].store/sram/net11862), 6 standing at 203.6 to 213.5 (banks 0 and 2)"
 release_2p2a,2026-12-26,5f67648 (clean clone; build/ seeded through the clock tree of the same inputs),library ECO round 3 (stopped),+0.1325 (0.1.4 flow),,+0.0297 (0.1.4 flow),0,0,,"Diodes: 1,402 SRAM inputs and 288 SRAM loads before global routing, 24 + 3 after the route repair, 85 + 3 in the routed ECO, 22-25 a library ECO round; detailed route converged to 0 violations; strict antenna check of base/6_final.gds 0 markers (1,247 s, 4 threads). Library ECO met setup and hold in round 2 but could not close: ten drivers at the fanout limit of 8 had an SRAM diode as ninth load (OpenSTA count 10, sign-off leaves diodes aside); stopped in round 3"
 release_2p2b,2026-12-26,9241071 (release_2p2a's clone and build; stages through the routed ECO current by hash),make signoff: both sign-offs SIGNOFF PASS,+0.1325 (0.1.4) / +0.4598 (0.1.3),0,+0.0339 (0.1.4) / +0.0577 (0.1.3),0,0,1072735,"Library ECO closed in round 2; ANTENNA PASS 0 markers on the final GDS (1,188 s, 4 threads); clk skew 0.294 ns slow, 0.148 ns fast, latest 1.800 ns; power 100.00 / 98.98 mW; hold buffers 784 (0.54%); views of both revisions pass (model hold at least +0.0323 / +0.0577 ns); wire capacitance 498.70 / 445.27 / 391.83 pF; release bars not run"
+ci_trial_31,2026-12-26,9241071 (clean clone; empty HOME),CI,,,,,,,".ci/run: 12 passed, 0 failed in 1,577 s beside the views and tests of release_2p2b (antenna_strict_bad added; later commits change records and documents only)"
