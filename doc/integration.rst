@@ -460,8 +460,8 @@ gate that an SRAM output drives (specification, section 7). Its database is
 implemented on the kit's standard-cell Liberty 0.1.4 from synthesis and
 signed off on one database with revision 0.1.4 and with revision 0.1.3, with
 every target of the specification met (run release_2p2b), and its final GDS
-has no marker in the strict antenna check. The release bars have not been
-run on it, so release 2.1 (commit c8db946) is the last release. The GDS of
+has no marker in the strict antenna check. No release-bar run has given a
+verdict on it, so release 2.1 (commit c8db946) is the last release. The GDS of
 release 2.1 breaks the antenna limit at two gates behind bank 0's
 ``A_ADDR[6]`` (221.6 against 200 at Metal3), which the sign-off's own
 antenna check does not see, so its views should not be taken. Every figure

@@ -140,7 +140,8 @@ against 6.803 ns in release 2.1. The worst hold path runs from
 5 Not run
 =========
 
-The release bars, the extra DRC decks and a ``make signoff`` of 9241071 from
-an empty build folder were not run. The strict check reads each marker's
+No release-bar run gave a verdict on 9241071 before these records were
+committed. The extra DRC decks and a ``make signoff`` of 9241071 from an
+empty build folder were not run. The strict check reads each marker's
 position only, and the nets of section 1 were named from the SRAM pins
 nearest the markers in the database of run antenna_before.

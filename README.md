@@ -24,8 +24,8 @@ drawn in `doc/images/clock_tree.png`.
 ## Status
 
 **Main's flow (commit 9241071) is signed off with both Liberty revisions,
-and its final GDS passes the strict antenna check. The release bars have not
-been run on it, so release 2.1 (c8db946) stays the last release.** Release
+and its final GDS passes the strict antenna check. No release-bar run has
+given a verdict on it, so release 2.1 (c8db946) stays the last release.** Release
 2.1's GDS breaks the antenna limit on nets into the SRAMs, which the
 sign-off's `antenna` check does not see: 221.6 against 200 at Metal3 on the
 gates behind bank 0's `A_ADDR[6]` (run antenna_before). Main's flow puts an
@@ -153,8 +153,8 @@ path runs into the beamsum SRAM's `A_ADDR[4]`.
 
 Open on the antenna work:
 
-- The release bars (`--release`) and the extra DRC decks (`make drc-extra`)
-  were not run on 9241071's database.
+- No release-bar run (`--release`) has given a verdict on 9241071's
+  database, and the extra DRC decks (`make drc-extra`) were not run on it.
 - Run release_2p2b reused the stages through the routed ECO from run
   release_2p2a by their input hashes; no `make signoff` of 9241071 from an
   empty build folder was run.
@@ -395,8 +395,9 @@ Open:
 
 - Release 2.1's GDS breaks the antenna limit at two SRAM gates (221.6
   against 200, run antenna_before). Main's flow fixes it and signs off
-  (run release_2p2b), but the release bars, the extra DRC decks and a
-  `make signoff` from an empty build folder have not been run on 9241071,
+  (run release_2p2b), but no release-bar run has given a verdict on it,
+  and the extra DRC decks and a `make signoff` from an empty build folder
+  have not been run on 9241071,
   so there is no release with the diodes yet.
 - Release 2.0 only: the worst setup path with Liberty 0.1.4 (+0.068 ns in run release_2p0)
   runs from a bank's read capture register to a MAC product register, and
